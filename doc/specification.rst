@@ -1,0 +1,493 @@
+=====================================
+Vryheid-MBF specification
+=====================================
+
+1. Design
+=========
+
+Vryheid-MBF is the receive micro-beamformer and Hadamard transmit scheduler
+for one 4x4 subarray tile of a matrix-probe ASIC, built in IHP SG13G2 for a
+core clock of 103 MHz. The ASIC carries 16 such blocks (256 elements), and a
+probe uses four ASICs for a 32x32 array.
+
+The block is built at two levels. The element tile ``mbf_tile`` serves four
+elements and is hardened once and placed four times (``u_tile0`` to
+``u_tile3``, west to east). The top ``vryheid_mbf`` holds the firing
+sequencer, the delay profile and trims, four stations that broadcast commands
+and sum the tiles, the output stage and the APB3 slave.
+
+Firings come in groups of four. Firing f of a group uses row f of the
+Sylvester Hadamard code H4. Every 12-bit ADC sample of an element is added to
+or subtracted from four 16-bit partial sums, one per virtual transmit k, with
+the sign H4[f][k]. Firing 0 writes the sums without reading them. After
+firing 3 the sums of each element are the decoded echoes of the four virtual
+transmits. During firing 3 they are also read back at each element's delay,
+interpolated at its fine phase and summed over the 16 elements, and the block
+emits one 64-bit word (four 16-bit channels) every four cycles.
+
+The table below gives H4, row f and column k. A plus sign means add.
+
+.. table:: Hadamard code H4
+
+   =======  =====  =====  =====  =====
+   firing   k = 0  k = 1  k = 2  k = 3
+   =======  =====  =====  =====  =====
+   0        \+     \+     \+     \+
+   1        \+     \-     \+     \-
+   2        \+     \+     \-     \-
+   3        \+     \-     \-     \+
+   =======  =====  =====  =====  =====
+
+2. Main parameters
+==================
+
+The main sizes are listed below. ``FINE_PHASES`` (P) is the sizing parameter.
+It is a power of two from 4 to 16 and is held in ``rtl/mbf_pkg.sv``. The value
+8 was planned. L stands for log2(P).
+
+.. table:: Main parameters
+
+   ======================  ===============================================
+   item                    value
+   ======================  ===============================================
+   core clock ``clk``      103 MHz, period 9.708 ns
+   APB clock ``pclk``      50 MHz, asynchronous to ``clk``
+   scan shift              25 MHz on ``clk`` and ``pclk``
+   sample period           4 cycles of ``clk`` (25.75 MS/s)
+   elements                16, four per tile, element e in tile e / 4
+   depth zone              1,024 samples, one SRAM word per sample
+   depth step              16 samples, 64 steps per zone
+   delay code              8 bits, unit 1/32 sample
+   coarse delay            code[7:5], 0 to 7 samples
+   fine phase              code[4:0] truncated to its upper L bits
+   trim                    8 bits signed, per element
+   zone delay              1 to 255 samples after the firing's first strobe
+   pulse length            0 to 255 cycles
+   ======================  ===============================================
+
+3. Clocks, cycles and resets
+============================
+
+3.1 Cycle numbering
+-------------------
+
+Cycle n is the clock period that starts at rising edge n of ``clk``. A signal
+is "in cycle n" when it is the value that edge n+1 samples. All timing below
+counts from a strobe cycle, which is cycle 0.
+
+3.2 Clocks and modes
+--------------------
+
+``clk`` runs the whole datapath, both tiers of the design and the APB
+registers. ``pclk`` runs only the APB bus side of the slave. The two clocks
+are asynchronous and meet only in the APB handshake and the reset
+synchronizers (section 9).
+
+The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
+0. In ``shift`` both are 1, every flip-flop is on a scan chain, and both
+clocks shift at 25 MHz. Each chain holds the flip-flops of one clock domain.
+``scan_mode`` bypasses the reset synchronizers and holds the pulser outputs
+at 00.
+
+3.3 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins.
+
+``rst_n`` passes a two-stage synchronizer clocked by ``clk`` on both its fall
+and its rise, so the whole ``clk`` domain enters and leaves reset on a clock
+edge, two or three edges after the pin changes. ``clk`` must run during the
+reset. Only the pulser outputs ``tx_code`` and ``tx_fire`` are cleared at
+once: the pin value is gated by ``rst_n`` after the last register. This
+avoids an asynchronous clear that could change SRAM enables, SRAM addresses or
+``beam_valid`` close to a clock edge.
+
+The table below states what each reset does when it is asserted alone.
+
+.. table:: Effect of each reset alone
+
+   ==========================  ==============================================  ====================================
+   item                        ``rst_n`` low                                   ``presetn`` low
+   ==========================  ==============================================  ====================================
+   ``tx_code``, ``tx_fire``    00 and 0 at once, for as long as ``rst_n`` is   not affected
+                               low and until the core has left reset
+   ``beam_valid``              0 from the second or third edge after the fall  not affected
+   sequencer, firing index     idle, next firing is firing 0                   not affected, the group runs on
+   APB registers, flags        reset values (section 8)                        not affected
+   swap request                cleared, bank 0 active                          not affected
+   profile SRAM contents       kept                                            kept
+   pass-through bus            forwarded, exactly four cycles                  not affected
+   APB access                  completes with PSLVERR = 1 and has no effect    no access is started, PREADY is 0
+   trigger, ``adc_strobe``     ignored                                         not affected
+   ==========================  ==============================================  ====================================
+
+The minimum length of each reset is the longer of 16 ``clk`` cycles and 4
+``pclk`` cycles (155 ns at the nominal clocks). This covers the two-stage
+synchronizer of the own domain, the synchronizer through which the other
+domain sees the reset, and the four-phase handshake that must settle before
+the reset ends (section 9).
+
+A trigger that is already high when the core leaves reset is not a rising
+edge. It must fall and rise again to start a firing.
+
+4. Firing sequencer
+===================
+
+4.1 Strobe phase
+----------------
+
+The front end drives ``adc_strobe`` high for one cycle every four cycles, and
+holds each sample on ``adc_data`` for the four cycles that start in its strobe
+cycle. While no firing is pending or active, each strobe sets the tracked
+phase, so the expected strobe cycles continue every four cycles from the most
+recent strobe. Commands for the tiles are issued from the tracked phase,
+before the strobe that they belong to arrives.
+
+4.2 Start of a firing
+---------------------
+
+``trigger`` is asynchronous and passes a two-stage synchronizer in the
+``clk`` domain. A trigger that rises in cycle r, with the firing index at
+firing f, starts firing f at the first expected strobe in cycle r+4 or later.
+That strobe is the firing's first strobe, and is cycle 0 for the rest of this
+section. A firing is pending from the synchronized rise until cycle 0 and
+active from cycle 0 to the end of its zone.
+
+A trigger that rises while a firing is pending or active is ignored and sets
+the sticky flag ``OVERRUN``. The trigger must stay high for at least three
+cycles and low for at least three cycles.
+
+The group starts at the first strobe of firing 0. At that point the
+configuration registers (pulse length, zone delay, groups, mask, tile number
+and trims) are copied into working registers, and a pending swap of the
+profile banks takes effect. A write that the APB completed before the trigger
+of firing 0 rose is therefore used by that group. Writes later in the group
+are used from the next group on.
+
+4.3 Pulse
+---------
+
+Element e fires with the polarity H4[f][g(e)], where g(e) is its virtual
+transmit group (register ``GROUPS``). Polarity plus drives code 01 and minus
+drives code 10. A masked element (register ``MASK``) stays at 00. Code 11 is
+never driven. With a pulse length of N cycles, ``tx_fire`` is 1 and every
+unmasked element drives its code in cycles 3 to N+2. With N = 0 no pulse is
+sent. ``tx_fire`` and the codes change on the same edge.
+
+4.4 Zone
+--------
+
+The zone delay Z (register ``TIMING``) is counted from the firing's first
+strobe. Zone sample t, for t from 0 to 1,023, is the sample of the strobe in
+cycle 4(Z+t). The pulse and the zone are independent: a pulse longer than 4Z
+cycles overlaps the first samples of the zone, which are recorded as usual.
+The firing ends after the last cycle of sample 1,023, in cycle 4(Z+1023)+3.
+The zone always ends by count, whatever the strobes do.
+
+4.5 Strobe supervision
+----------------------
+
+In every cycle from cycle 0 to the end of the zone, ``adc_strobe`` must be 1
+in the expected strobe cycles (multiples of 4) and 0 in all others. The
+first cycle e that breaks this rule, with a strobe missing or misplaced, sets
+the sticky flag ``STROBE_ERROR`` and abandons the group:
+
+* no word is emitted for zone samples whose strobe cycle is 4 floor(e/4) or
+  later, and words of earlier samples are emitted as usual;
+* the pulse, if it is still running, is cut short and every code is 00 from
+  cycle e+4 on;
+* the firing runs on to the end of its zone by count, and every later firing
+  of the group runs silent.
+
+A silent firing is started by a trigger and timed like any other, but it
+drives no pulse, records nothing and emits no word. Its strobes are still
+supervised and set ``STROBE_ERROR``. After firing 3 of the abandoned group the
+next trigger starts firing 0 of a new group. A missing strobe thus costs
+exactly one group, and every block that received the same triggers stays on
+the same Hadamard row.
+
+5. Element tile
+===============
+
+5.1 Sample schedule
+-------------------
+
+For each zone sample the top sends a command to the tiles. It is registered
+at each tile's north port at edge -1 of the sample's strobe cycle 0, and
+carries the firing index, the zone address t and whether t is the first
+sample of a depth step. The tile registers ``adc_data`` at its south edge on
+every edge, so the registered sample is valid in cycles 1 to 4 and is used in
+cycle 2.
+
+Each element has its own 1024x64 single-port SRAM. Word t holds the four
+partial sums of zone sample t, channel k in bits 16k+15:16k. Every bank
+follows the four-slot schedule below, where a slot is the edge at which the
+SRAM samples its inputs.
+
+.. table:: Bank schedule of one sample at address t, delay d
+
+   ===========  ===========  =========================  ==================================
+   slot (edge)  firing 0     firings 1 and 2            firing 3
+   ===========  ===========  =========================  ==================================
+   0 (1)        idle         read t                     read t
+   1 (2)        idle         idle                       read t-d-1, first sample of a step
+   2 (3)        write t      write t                    write t
+   3 (4)        idle         idle                       read t-d
+   ===========  ===========  =========================  ==================================
+
+The written value is the read value plus the signed sample times H4[f][k] in
+each channel, or the signed sample times H4[f][k] alone in firing 0. The SRAM
+read data is registered at the macro pins and used in the next cycle. The add
+is combinational from that register and the registered sample into the write
+data of slot 2. Because the delayed read of slot 3 follows the write of slot
+2, a delay of zero reads the value just written, and no forwarding path
+exists. Within a depth step the interpolation partner x[t-d-1] is the
+previous sample's delayed read. At the first sample of each step slot 1 reads
+it afresh, so every output is exact for any profile. Addresses below zero
+read as zero. A bank is busy three cycles in four during firing 3, and four
+in four at a step's first sample.
+
+5.2 Delay codes
+---------------
+
+The code of element e at depth step s is the profile byte plus the element's
+trim, saturated to 0 to 255:
+
+   code = min(255, max(0, profile[s][e] + trim[e]))
+
+The coarse delay is d = code[7:5] and the fine phase is
+f = code[4:0] >> (5 - L). The tile keeps a pending and an active code for
+each element. The top loads the pending codes of step s+1 (step 0 after step
+63) during step s, and each tile moves them to the active codes at the first
+sample of the next step.
+
+5.3 Arithmetic
+--------------
+
+With x[u] the decoded word of an element at zone address u (zero for u < 0),
+each channel of an element's interpolated value is
+
+   yP = x[t-d] P + (x[t-d-1] - x[t-d]) f
+
+which is y = x[t-d] + (x[t-d-1] - x[t-d]) f / P kept exactly in units of 1/P.
+The tile sums yP over its four elements per channel. The top sums the four
+tiles and rounds:
+
+   out = (S + 2^(L+1)) >>> (L+2)
+
+which is the rounded quarter of the sum of y over the 16 elements, with ties
+rounded up. The widths below follow from the ranges. Figures for P = 8 are
+in parentheses.
+
+.. table:: Widths
+
+   =====================================  ============  ====================
+   value                                  width         range
+   =====================================  ============  ====================
+   sample                                 12            -2048 to 2047
+   partial sum                            16            -8192 to 8190
+   element value yP                       14 + L (17)   -8192P to 8190P
+   tile sum per channel (``sum_data``)    16 + L (19)   four elements
+   block sum per channel                  18 + L (21)   four tiles
+   output channel                         16            -32768 to 32760
+   =====================================  ============  ====================
+
+No stage can overflow.
+
+5.4 Pass-through and pulser path
+--------------------------------
+
+The 70-bit pass-through word has one register in each tile, loaded on every
+edge and never reset, so a word crosses the block in exactly four cycles and
+keeps flowing through a reset of this block. Its parity bit is passed on
+unchanged. Each tile carries its four elements' pulser codes from the north
+edge to a register at its south edge. While ``scan_mode`` is 1 the tile's code
+outputs are forced to 00 after that register.
+
+6. Top logic
+============
+
+6.1 Delay profile
+-----------------
+
+The profile is held in two 256x32 single-port SRAMs, one active and one
+shadow. Word 4s + n holds the codes of tile n at depth step s, byte j for
+element 4n + j. APB reaches only the shadow bank and the profile reader only
+the active bank, so the two never meet on one SRAM. During each step the
+reader fetches the four words of the next step, adds the working trims with
+saturation, and loads each tile's word into the station above that tile.
+
+A write of 1 to ``CONTROL.SWAP`` requests a swap. The swap takes effect at
+the next group start, or at once when the block is idle (no firing pending or
+active, and the next firing is firing 0 of a new group). While a swap is
+pending every access to the profile window completes with PSLVERR = 1 and has
+no effect.
+
+6.2 Stations and summing chain
+------------------------------
+
+Four stations sit in the north strip, one above each tile. Each holds that
+tile's copy of the sample command, its pulser codes and its pending delay
+word, and one stage of the summing chain. A tile holds its sum for four
+cycles. The chain adds west to east, one station a cycle, so the path from
+each tile's north port to its station stays short. After station 3 the sum is
+rounded and registered at the east edge.
+
+6.3 Output stream
+-----------------
+
+In firing 3 the word of zone sample t is on ``beam_data`` with ``beam_valid``
+high in cycle 4(Z+t)+13 only. ``beam_data``, ``beam_tile`` and
+``beam_parity`` keep their value until the next word. ``beam_parity`` makes
+the 69 bits of data and tile number even. Every word of a group carries the
+tile number copied at that group's start, even when a new group has started
+before the last word leaves.
+
+7. Decode latency
+=================
+
+The latency below counts clock edges after the strobe cycle of a sample in
+firing 3 at zero delay. The word is at the pins in the cycle that the output
+register's edge starts. The bound is 15.
+
+.. table:: Decode latency
+
+   ========================================  =======
+   stage                                     edge
+   ========================================  =======
+   command registered at the tile            -1
+   tile ADC register                         1
+   SRAM write of the decoded value (slot 2)  3
+   delayed read (slot 3) and its register    4 to 5
+   interpolation, two stages                 6 to 7
+   tile sum, registered at the north port    8
+   stations 0 to 3                           9 to 12
+   rounding and output register              13
+   ========================================  =======
+
+The decode latency is therefore 13 cycles. The pulser codes pass three
+registers (sequencer, station, tile south register) and ``tx_fire`` three
+(sequencer, north strip, south margin row).
+
+8. Registers
+============
+
+The register map, access rules and the outcome of every conflict are given
+in ``interface.rst``.
+
+9. APB crossing
+===============
+
+The APB registers and the shadow bank live in the ``clk`` domain and are
+reached over a four-phase level handshake. The ``pclk`` side captures address,
+write data and direction into registers that no reset clears, then raises a
+request. The ``clk`` side captures them when it sees the request rise,
+provided it has seen the request low since its own reset ended, performs the
+access, and raises an acknowledge that carries the read data and the error
+flag. The ``pclk`` side then ends the access, drops the request, and starts no
+new request until it has seen the acknowledge fall.
+
+Each reset forces only its own side's handshake output low. The ``pclk`` side
+sees ``rst_n`` through a synchronizer, and on it drops the request and ends the
+access with PSLVERR = 1. A write is therefore done whole if the ``clk`` side
+captured it, and dropped whole otherwise. No reset creates an access that the
+bus did not make.
+
+10. Floorplan
+=============
+
+The die is a row of the four tiles in one orientation (R0), with a strip of
+top logic along the north edge and rows of top logic about 15 um deep along
+the south, west and east edges. Those rows hold a buffer for every die port
+and the antenna cells beside the tile inputs. The channels between tiles are
+for routing only and at most 30 um wide.
+
+.. table:: Floorplan estimate
+
+   ================================  =========================================
+   item                              estimate
+   ================================  =========================================
+   tile core at 52% utilization      about 1,780 x 1,480 um
+   channel between tiles             30 um
+   south, west and east margin rows  15 um
+   north strip                       about 7,240 x 290 um, profile SRAMs at
+                                     the centre
+   die                               about 7,240 x 1,800 um (4.0 to 1)
+   ================================  =========================================
+
+The outline is recomputed from the measured cell area at the first placement.
+
+In each tile the four 1024x64 SRAMs (784.5 x 336.5 um) sit in the corners.
+The north pair is in R0 with pins facing south, the south pair in MX with
+pins facing north, and element logic lies along each pin edge in the central
+band. The SRAMs block Metal1 to Metal4, so the vertical gap between the west
+and east pairs is the only vertical corridor, and every north and south pin
+of the tile lies within its span. The pass-through register sits at the
+centre of the band, and the bus crosses on Metal3 and Metal5.
+
+The pins of each edge are listed below.
+
+.. table:: Die pins by edge
+
+   =====  =====================================================================
+   edge   pins
+   =====  =====================================================================
+   south  ``adc_data``, ``adc_strobe``, ``tx_code``, ``tx_fire``
+   west   ``pt_in_*``
+   east   ``pt_out_*``, ``beam_*``
+   north  ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``trigger``,
+          ``scan_*``
+   =====  =====================================================================
+
+Each south, west and east die pin sits opposite the tile pin that it feeds.
+``adc_strobe`` and ``tx_fire`` lie at the south end of the channel between
+tiles 1 and 2.
+
+Tiles route signals on Metal1 to Metal5 and carry their grid on Metal5 (a
+macro grid over the SRAMs' Metal4 supply pins) and TopMetal1. The top routes
+signals up to TopMetal1 and uses TopMetal2 for power only. The static IR drop
+limit of 3% per rail is shared as 1.5% in the tile and 1.5% at the top.
+
+11. Timing
+==========
+
+Both levels are timed at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, setup uncertainty 300 ps and hold uncertainty 50 ps, and for hold
+also at the fast corner. Port budgets in ``func`` are given below. Every
+input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+
+.. table:: Die port budgets in ``func``
+
+   ===================================  ================  ==================
+   ports                                clock             budget
+   ===================================  ================  ==================
+   ``adc_*``                            ``clk``           input 3.9 ns
+   ``tx_*``                             ``clk``           output 3.9 ns
+   ``pt_in_*``                          ``clk``           input 4.9 ns
+   ``pt_out_*``                         ``clk``           output 4.9 ns
+   ``beam_*``                           ``clk``           output 4.4 ns
+   ``apb_*``                            ``pclk``          10 ns
+   ``scan_*``                           own clock         40% of the period
+   ``rst_n``, ``presetn``, ``trigger``  none              asynchronous
+   ===================================  ================  ==================
+
+In ``shift`` every port has 40% of the 40 ns shift period.
+
+12. Memories
+============
+
+Every memory is a single-port SRAM of the kit behind a wrapper that ties
+``A_DLY`` to 1, the BIST inputs to 0 and the bit mask to ones.
+
+.. table:: Memories
+
+   ==============  ================================  =====  ===============================
+   memory          macro                             count  use
+   ==============  ================================  =====  ===============================
+   element bank    RM_IHPSG13_1P_1024x64_c2_bm_bist  16     four partial sums per sample
+   delay profile   RM_IHPSG13_1P_256x32_c2_bm_bist   2      active and shadow, 64 steps x 16
+   ==============  ================================  =====  ===============================
+
+SRAM address and data registers have no reset, and SRAM enables are cleared
+synchronously, so that no reset moves a macro input inside its hold window.

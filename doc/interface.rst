@@ -107,8 +107,7 @@ firing's first strobe in cycle 0, with zone delay Z and pulse length N.
    ====================================  ========================================
    event                                 cycle
    ====================================  ========================================
-   trigger rises                         r, with 0 is the first strobe at or
-                                         after r + 4
+   trigger rises                         r, from -7 to -4
    pulse at ``tx_fire`` and ``tx_code``  3 to N + 2
    strobe of zone sample t               4(Z + t)
    word of zone sample t (firing 3)      4(Z + t) + 13, ``beam_valid`` high

@@ -137,7 +137,8 @@ the written value, not the working copy that a running group uses.
    0x004         STATUS       RO/W1C  0x0000_0000   [0] BUSY, a firing pending or active;
                                                     [2:1] FIRING, index of the current or next
                                                     firing; [3] SWAP_PENDING; [4] ACTIVE_BANK;
-                                                    [5] SILENT, the group is abandoned;
+                                                    [5] SILENT, from a strobe error to the
+                                                    next group start;
                                                     [8] OVERRUN (W1C); [9] STROBE_ERROR (W1C)
    0x008         TIMING       RW      0x0000_0100   [7:0] PULSE_CYCLES; [15:8] ZONE_DELAY,
                                                     a write of 0 stores 1
@@ -185,6 +186,9 @@ register, memory or event.
    during a group                              is copied at the next group start
    APB write completed before the trigger of   used by that group
    firing 0 rose
+   APB write between the trigger of firing 0   used by that group or by the next one; both are
+   and its first strobe                        allowed
+   CONTROL written with SWAP = 0               no effect, a pending swap stays pending
    APB write to PROFILE and the profile        never meet: APB reaches only the shadow bank and
    reader                                      the reader only the active bank
    APB access to PROFILE while a swap is       PSLVERR = 1, no effect
@@ -197,8 +201,10 @@ register, memory or event.
                                                transfer completes
    APB access while ``rst_n`` is low           PSLVERR = 1, no effect
    ``rst_n`` during an APB transfer            a write captured by the ``clk`` side before its reset
-                                               is done whole; otherwise it is dropped whole; the
-                                               transfer completes with PSLVERR = 1
+                                               is done whole, otherwise it is dropped whole; a
+                                               transfer still waiting for the acknowledge
+                                               completes with PSLVERR = 1, one whose acknowledge
+                                               has already crossed may complete normally
    ``presetn`` during an APB transfer          the transfer ends on the bus; a write that the
                                                ``clk`` side captured is done whole, otherwise it is
                                                dropped; no access is created

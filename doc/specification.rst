@@ -112,7 +112,7 @@ The table below states what each reset does when it is asserted alone.
    ==========================  ==============================================  ====================================
    ``tx_code``, ``tx_fire``    00 and 0 at once, for as long as ``rst_n`` is   not affected
                                low and until the core has left reset
-   ``beam_valid``              0 from the second or third edge after the fall  not affected
+   ``beam_*``                  0 from the second or third edge after the fall  not affected
    sequencer, firing index     idle, next firing is firing 0                   not affected, the group runs on
    APB registers, flags        reset values (section 8)                        not affected
    swap request                cleared, bank 0 active                          not affected

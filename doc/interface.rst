@@ -11,40 +11,40 @@ word uses bits 16k+15:16k.
 
 .. table:: Die ports
 
-   ===================  =====  ==========  ===========================================
-   port                 dir    clock       function
-   ===================  =====  ==========  ===========================================
-   ``clk``              in     \-          core clock, 103 MHz
-   ``rst_n``            in     async       core reset, active low
-   ``pclk``             in     \-          APB clock, 50 MHz
-   ``presetn``          in     async       APB reset, active low
-   ``trigger``          in     async       starts the next firing on its rising edge
-   ``adc_data[191:0]``  in     ``clk``     16 samples, 12-bit two's complement
-   ``adc_strobe``       in     ``clk``     first cycle of each sample, every 4 cycles
-   ``tx_code[31:0]``    out    ``clk``     pulser codes: 01 plus, 10 minus, 00 idle
-   ``tx_fire``          out    ``clk``     1 while a pulse is sent
-   ``pt_in_data[63:0]``  in    ``clk``     pass-through word from the block to the west
-   ``pt_in_tile[3:0]``  in     ``clk``     its tile number
-   ``pt_in_valid``      in     ``clk``     its valid
-   ``pt_in_parity``     in     ``clk``     its parity
-   ``pt_out_*``         out    ``clk``     the same four fields, four cycles later
-   ``beam_data[63:0]``  out    ``clk``     output word, four channels
-   ``beam_tile[3:0]``   out    ``clk``     tile number of the word
-   ``beam_valid``       out    ``clk``     1 in the one cycle of each word
-   ``beam_parity``      out    ``clk``     even parity over data and tile number
-   ``apb_paddr[11:0]``  in     ``pclk``    byte address
-   ``apb_psel``         in     ``pclk``    select
-   ``apb_penable``      in     ``pclk``    access phase
-   ``apb_pwrite``       in     ``pclk``    1 for a write
-   ``apb_pwdata[31:0]``  in    ``pclk``    write data
-   ``apb_prdata[31:0]``  out   ``pclk``    read data, 0 for writes and errors
-   ``apb_pready``       out    ``pclk``    1 in the last cycle of an access phase
-   ``apb_pslverr``      out    ``pclk``    error, valid with ``apb_pready``
-   ``scan_en``          in     \-          scan shift enable
-   ``scan_mode``        in     \-          test mode, held at 1 in ``shift``
-   ``scan_in[11:0]``    in     own chain   scan data in
-   ``scan_out[11:0]``   out    own chain   scan data out
-   ===================  =====  ==========  ===========================================
+   =====================  =====  ==========  ===========================================
+   port                   dir    clock       function
+   =====================  =====  ==========  ===========================================
+   ``clk``                in     \-          core clock, 103 MHz
+   ``rst_n``              in     async       core reset, active low
+   ``pclk``               in     \-          APB clock, 50 MHz
+   ``presetn``            in     async       APB reset, active low
+   ``trigger``            in     async       starts the next firing on its rising edge
+   ``adc_data[191:0]``    in     ``clk``     16 samples, 12-bit two's complement
+   ``adc_strobe``         in     ``clk``     first cycle of each sample, every 4 cycles
+   ``tx_code[31:0]``      out    ``clk``     pulser codes: 01 plus, 10 minus, 00 idle
+   ``tx_fire``            out    ``clk``     1 while a pulse is sent
+   ``pt_in_data[63:0]``   in     ``clk``     pass-through word from the block to the west
+   ``pt_in_tile[3:0]``    in     ``clk``     its tile number
+   ``pt_in_valid``        in     ``clk``     its valid
+   ``pt_in_parity``       in     ``clk``     its parity
+   ``pt_out_*``           out    ``clk``     the same four fields, four cycles later
+   ``beam_data[63:0]``    out    ``clk``     output word, four channels
+   ``beam_tile[3:0]``     out    ``clk``     tile number of the word
+   ``beam_valid``         out    ``clk``     1 in the one cycle of each word
+   ``beam_parity``        out    ``clk``     even parity over data and tile number
+   ``apb_paddr[11:0]``    in     ``pclk``    byte address
+   ``apb_psel``           in     ``pclk``    select
+   ``apb_penable``        in     ``pclk``    access phase
+   ``apb_pwrite``         in     ``pclk``    1 for a write
+   ``apb_pwdata[31:0]``   in     ``pclk``    write data
+   ``apb_prdata[31:0]``   out    ``pclk``    read data, 0 for writes and errors
+   ``apb_pready``         out    ``pclk``    1 in the last cycle of an access phase
+   ``apb_pslverr``        out    ``pclk``    error, valid with ``apb_pready``
+   ``scan_en``            in     \-          scan shift enable
+   ``scan_mode``          in     \-          test mode, held at 1 in ``shift``
+   ``scan_in[11:0]``      in     own chain   scan data in
+   ``scan_out[11:0]``     out    own chain   scan data out
+   =====================  =====  ==========  ===========================================
 
 Scan chains 0 to 7 are the tiles' own (chain 2n+i is chain i of tile n),
 chains 8 to 10 hold the top's ``clk`` flip-flops and chain 11 its ``pclk``
@@ -208,8 +208,9 @@ register, memory or event.
    ``presetn`` during an APB transfer          the transfer ends on the bus; a write that the
                                                ``clk`` side captured is done whole, otherwise it is
                                                dropped; no access is created
-   access in the first cycle after            after ``presetn``: performed normally; after ``rst_n``:
-   ``presetn`` or ``rst_n`` ends               PSLVERR = 1 until the ``pclk`` side sees the release
+   access in the first cycle after             after ``presetn`` it is performed normally; after
+   ``presetn`` or ``rst_n`` ends               ``rst_n`` it gets PSLVERR = 1 until the ``pclk``
+                                               side sees the release
    trigger while a firing is pending or        ignored, OVERRUN set
    active
    trigger during a silent firing              same as in a normal firing

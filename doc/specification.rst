@@ -97,7 +97,9 @@ are active low and asynchronous at the pins.
 
 ``rst_n`` passes a two-stage synchronizer clocked by ``clk`` on both its fall
 and its rise, so the whole ``clk`` domain enters and leaves reset on a clock
-edge, two or three edges after the pin changes. ``clk`` must run during the
+edge, two edges after the pin changes (three if the change misses the first
+stage's setup time). The tiles register that reset once more and follow one
+cycle later. ``clk`` must run during the
 reset. Only the pulser outputs ``tx_code`` and ``tx_fire`` are cleared at
 once: the pin value is gated by ``rst_n`` after the last register. This
 avoids an asynchronous clear that could change SRAM enables, SRAM addresses or
@@ -112,7 +114,8 @@ The table below states what each reset does when it is asserted alone.
    ==========================  ==============================================  ====================================
    ``tx_code``, ``tx_fire``    00 and 0 at once, for as long as ``rst_n`` is   not affected
                                low and until the core has left reset
-   ``beam_*``                  0 from the second or third edge after the fall  not affected
+   ``beam_*``                  0 from the third edge after the fall, the       not affected
+                               fourth if the fall misses setup
    sequencer, firing index     idle, next firing is firing 0                   not affected, the group runs on
    APB registers, flags        reset values (section 8)                        not affected
    swap request                cleared, bank 0 active                          not affected

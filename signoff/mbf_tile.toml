@@ -31,3 +31,58 @@ sdc  = ["constraints/mbf_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mbf_tile/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile, from the worst of its four contexts
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["adc_data*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.4]
+
+[[timing.port]]
+name      = ["tx_code*"]
+modes     = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name      = ["pt_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.4]
+
+[[timing.port]]
+name      = ["pt_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name      = ["seq_*", "dly_*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.2]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["sum_*"]
+modes     = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0

@@ -145,7 +145,10 @@ holds each sample on ``adc_data`` for the four cycles that start in its strobe
 cycle. While no firing is pending or active, each strobe sets the tracked
 phase, so the expected strobe cycles continue every four cycles from the most
 recent strobe. Commands for the tiles are issued from the tracked phase,
-before the strobe that they belong to arrives.
+before the strobe that they belong to arrives. After a reset no strobe is
+expected until one has been seen, so the earliest firing starts on the
+strobe after the first one that the core sees out of reset. A trigger that
+rises before then stays pending.
 
 4.2 Start of a firing
 ---------------------

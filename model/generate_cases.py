@@ -87,6 +87,7 @@ class Case:
         self.elapsed = 200
         self.firing_end = None
         self.in_reset = False
+        self.first_strobe = None
 
     # ---- bookkeeping -------------------------------------------------------
 
@@ -170,13 +171,23 @@ class Case:
     # ---- firings -----------------------------------------------------------
 
     def fire(self, phase=None, hold=3, mode=model.MODE_UNIFORM, fault=model.FAULT_NONE,
-             fault_cycle=0, rephase=False, rise_ps=0, absolute=None):
+             fault_cycle=0, rephase=False, rise_ps=0, absolute=None, after_reset=None):
         if phase is None:
             phase = self.rng.randrange(4)
         if absolute is not None:
             assert self.position <= absolute, (self.name, "late for trigger", absolute)
             self.elapsed += absolute - self.position
             phase = absolute % 4
+
+        # rise to the first strobe
+        if after_reset is not None:
+            assert self.first_strobe is not None, (self.name, "no strobe placed after the reset")
+            start = model.first_strobe_cycle(after_reset, self.first_strobe) - after_reset
+            self.elapsed += after_reset + start
+        else:
+            start = model.first_strobe_cycle(4 + phase, 4) - 4 - phase
+        offset = after_reset if after_reset is not None else absolute
+
         firing = self.block.start_firing(fault, fault_cycle, mode, self.seed)
         base = len(self.words)
         for t in range(firing.word_count):
@@ -184,13 +195,14 @@ class Case:
             self.words.append((data, firing.tile, zero_delay))
         flags = (phase | (hold << 4) | (1 << 8) | (firing.silent << 9)
                  | ((firing.word_count > 0) << 10) | ((absolute is not None) << 11)
-                 | (firing.firing << 12) | ((firing.group & 0xFF) << 16) | (firing.mode << 24))
+                 | (firing.firing << 12) | ((firing.group & 0xFF) << 16) | (firing.mode << 24)
+                 | ((after_reset is not None) << 28))
         timing = firing.pulse | (firing.zone << 8) | (firing.pulse_last << 16)
-        fault_field = fault | (rephase << 4) | (fault_cycle << 16)
+        fault_field = fault | (rephase << 4) | (start << 8) | (fault_cycle << 16)
         self.record(OP_FIRE, flags, firing.code, timing, fault_field, base,
-                    firing.word_count, rise_ps | (((absolute or 0) & 0xFFFF) << 16))
+                    firing.word_count, rise_ps | (((offset or 0) & 0xFFFF) << 16))
         self.elapsed += 8 + hold
-        self.position = hold - 4 - (4 - phase) % 4
+        self.position = hold - start
         self.firing_end = firing_length(firing.zone) - 1
         return firing
 
@@ -235,16 +247,22 @@ class Case:
     # ---- resets ------------------------------------------------------------
 
     def reset(self, which, anchor=None, phase_ps=0, length_ps=0, nonblocking=False,
-              hold_bus=False):
-        flags = which | (nonblocking << 2) | (hold_bus << 3) | ((anchor is not None) << 4)
+              hold_bus=False, first_strobe=None, quiet=False):
+        """first_strobe places the strobes, counted from the release of rst_n.
+        With quiet, no strobe comes between the fall of rst_n and that one."""
+        assert first_strobe is None or (which & RESET_CORE and not nonblocking)
+        assert first_strobe is not None or not quiet
+        flags = (which | (nonblocking << 2) | (hold_bus << 3) | ((anchor is not None) << 4)
+                 | ((first_strobe is not None) << 5) | (quiet << 6))
         if anchor is not None:
             assert self.position <= anchor, (self.name, "late for reset", anchor)
             self.elapsed += anchor - self.position
             self.position = anchor
-        self.record(OP_RESET, flags, anchor or 0, phase_ps, length_ps)
+        self.record(OP_RESET, flags, anchor or 0, phase_ps, length_ps, first_strobe or 0)
         if which & RESET_CORE:
             self.block.reset_core()
             self.firing_end = None
+            self.first_strobe = first_strobe
         if nonblocking:
             self.in_reset = bool(which & RESET_CORE)
             self.advance(2)
@@ -663,6 +681,9 @@ def run_trigger(phases):
     case.fill_profile(random_profile(rng))
     case.swap()
     end = firing_length(zone) - 1
+
+    # bank 0 is active after a reset
+    case.fill_profile(random_profile(rng))
     period = CLK_PS
 
     # every phase of the strobe period, rising early and late in the cycle
@@ -726,6 +747,33 @@ def run_trigger(phases):
     case.read_status()
     case.idle(10)
     case.read_status()
+
+    # trigger in each of the first cycles after rst_n, before, with and after
+    # the first strobe, and ahead of strobes that start late
+    placements = [(rise, first, False, ("overrun", "next")[(rise + first) % 2])
+                  for first in range(1, 5) for rise in range(1, 5)]
+    placements += [(1, 9, True, "group"),
+                   (2, 14, True, "overrun"),
+                   (3, 43, True, "next"),
+                   (4, 120, True, "group")]
+    end = firing_length(model.Settings().zone) - 1
+    for number, (rise, first, quiet, ending) in enumerate(placements):
+        case.reset(RESET_CORE, anchor=case.position + 16, phase_ps=(1300 * number + 250) % period,
+                   first_strobe=first, quiet=quiet)
+        case.fire(after_reset=rise)
+        if ending == "overrun":
+            case.trigger_busy(absolute=end)
+            case.idle(4)
+        elif ending == "next":
+            case.idle(0)
+            case.fire(absolute=end + 1)
+            case.at(100)
+        else:
+            for _ in range(3):
+                case.idle(0)
+                case.fire()
+            case.idle(4)
+        case.read_status()
     return case
 
 

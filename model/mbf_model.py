@@ -161,6 +161,27 @@ def group_words(seed, mode, group, codes, phases):
 
 
 # =============================================================================
+# Start of a firing
+# =============================================================================
+
+# After a reset, cycles count from the one in which rst_n rises at the pin.
+# The core leaves reset two edges later, so a trigger or strobe at the pins
+# counts from cycle 1 on.
+FIRST_COUNTED_CYCLE = 1
+
+
+def first_strobe_cycle(rise, seen):
+    """Cycle 0 of a firing, from the rise and the first strobe since reset.
+
+    The strobes go on every four cycles from seen. That strobe only sets the
+    phase, so the earliest start is the next one.
+    """
+    assert rise >= FIRST_COUNTED_CYCLE and seen >= FIRST_COUNTED_CYCLE
+    cycle = max(rise, seen) + 4
+    return cycle + (seen - cycle) % 4
+
+
+# =============================================================================
 # Pulser
 # =============================================================================
 
@@ -410,6 +431,8 @@ def self_check():
     assert delay_code(0x10, 0x80) == 0 and delay_code(0xF0, 0x7F) == 255
     assert split_code(0xFF, 8) == (7, 7) and split_code(0x3F, 4) == (1, 3)
     assert split_code(0x21, 16) == (1, 0) and split_code(0x23, 16) == (1, 1)
+    assert first_strobe_cycle(1, 1) == 5 and first_strobe_cycle(2, 1) == 9
+    assert first_strobe_cycle(1, 9) == 13 and first_strobe_cycle(4, 120) == 124
     print("model self-check passed")
 
 

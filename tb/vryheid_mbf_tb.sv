@@ -225,6 +225,7 @@ module vryheid_mbf_tb;
   longint      latest_last     = 0;
   longint      trigger_fall    = -10;
   int          strobe_phase    = 0;
+  longint      strobes_from    = 0;
   int          shift_request   = 0;
 
   function automatic int modulo4(input longint value);
@@ -341,7 +342,7 @@ module vryheid_mbf_tb;
     longint      offset;
     int          t;
     logic [31:0] junk;
-    strobe = modulo4(now - strobe_phase) == 0;
+    strobe = modulo4(now - strobe_phase) == 0 && now >= strobes_from;
 
     if (strobe && shift_request != 0 && !firing_live) begin
       strobe_phase  = modulo4(now + shift_request);
@@ -414,14 +415,17 @@ module vryheid_mbf_tb;
   // Resets
   // ==========================================================================
 
-  event reset_go;
-  int   reset_which     = 0;
-  real  reset_delay     = 0.0;
-  real  reset_length    = 0.0;
-  bit   reset_hold_bus  = 1'b0;
-  int   resets_active   = 0;
-  int   reset_count     = 0;
-  bit   apb_abort       = 1'b0;
+  event   reset_go;
+  int     reset_which        = 0;
+  real    reset_delay        = 0.0;
+  real    reset_length       = 0.0;
+  bit     reset_hold_bus     = 1'b0;
+  int     reset_first_strobe = 0;
+  bit     reset_quiet        = 1'b0;
+  int     resets_active      = 0;
+  int     reset_count        = 0;
+  bit     apb_abort          = 1'b0;
+  longint core_release       = 0;
 
   // Keep asynchronous edges 50 ps clear of every clock edge to avoid races
   function automatic real clear_of_edges(input real at);
@@ -467,6 +471,9 @@ module vryheid_mbf_tb;
     reset_count++;
     if (reset_which & RESET_CORE) begin
       rst_n = 1'b0;
+      if (reset_quiet) begin
+        strobes_from = 64'h7fff_ffff_ffff_ffff;
+      end
     end
     if (reset_which & RESET_APB) begin
       presetn = 1'b0;
@@ -479,7 +486,12 @@ module vryheid_mbf_tb;
     release_at = clear_of_edges($realtime + reset_length);
     #(release_at - $realtime);
     if (reset_which & RESET_CORE) begin
-      rst_n = 1'b1;
+      rst_n        = 1'b1;
+      core_release = cycle;
+      if (reset_first_strobe != 0) begin
+        strobe_phase = modulo4(cycle + reset_first_strobe);
+        strobes_from = cycle + reset_first_strobe;
+      end
     end
     if (reset_which & RESET_APB) begin
       presetn = 1'b1;
@@ -487,13 +499,18 @@ module vryheid_mbf_tb;
     resets_active--;
   end
 
-  task automatic request_reset(input int which, input real delay, input real length, input bit hold_bus);
+  // With first_strobe the strobes restart that many cycles after rst_n rises,
+  // and with quiet none come while it is low.
+  task automatic request_reset(input int which, input real delay, input real length, input bit hold_bus,
+                               input int first_strobe = 0, input bit quiet = 1'b0);
     wait (resets_active == 0);
     resets_active++;
-    reset_which    = which;
-    reset_delay    = clear_of_edges($realtime + delay) - $realtime;
-    reset_length   = (length > 0.0) ? length : reset_ns;
-    reset_hold_bus = hold_bus;
+    reset_which        = which;
+    reset_delay        = clear_of_edges($realtime + delay) - $realtime;
+    reset_length       = (length > 0.0) ? length : reset_ns;
+    reset_hold_bus     = hold_bus;
+    reset_first_strobe = first_strobe;
+    reset_quiet        = quiet;
     ->reset_go;
     #0;
   endtask
@@ -514,6 +531,9 @@ module vryheid_mbf_tb;
   always @(posedge pclk) begin
     if (pcycle > 4 && presetn === 1'b0 && apb_pready !== 1'b0) begin
       fail("apb_pready is not 0 while presetn is low");
+    end
+    if (pcycle > 4 && apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1)) begin
+      fail("apb_pready is 1 outside an access phase");
     end
   end
 
@@ -654,8 +674,8 @@ module vryheid_mbf_tb;
     rise   = real'(place[15:0]) / 1000.0;
 
     // rise cycle
-    if (flags[11]) begin
-      r = latest_c0 + signed16(place[31:16]);
+    if (flags[11] || flags[28]) begin
+      r = (flags[28] ? core_release : latest_c0) + signed16(place[31:16]);
       if (r < cycle + 1) begin
         fail($sformatf("script late for the trigger of cycle %0d", r));
       end
@@ -680,7 +700,12 @@ module vryheid_mbf_tb;
 
     // the firing that this rise starts
     if (flags[8]) begin
-      c0 = r + 4 + modulo4(strobe_phase - (r + 4));
+      // The model places the first strobe, counted from the rise, in bits 15:8
+      // of the fault word.
+      c0 = r + longint'(fault[15:8]);
+      if (modulo4(c0 - strobe_phase) != 0 || c0 < strobes_from) begin
+        fail($sformatf("script starts a firing in cycle %0d, which has no strobe", c0));
+      end
       firing_c0     = c0;
       firing_last   = c0 + 4 * (zone + 1023) + 3;
       firing_zone   = zone;
@@ -739,7 +764,8 @@ module vryheid_mbf_tb;
       wait_cycle(target - 1);
       @(posedge clk);
     end
-    request_reset(int'(flags[1:0]), delay, real'(field(entry, 4)) / 1000.0, flags[3]);
+    request_reset(int'(flags[1:0]), delay, real'(field(entry, 4)) / 1000.0, flags[3],
+                  flags[5] ? int'(field(entry, 5)) : 0, flags[6]);
     if (!flags[2]) begin
       wait (resets_active == 0);
     end

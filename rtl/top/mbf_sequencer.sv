@@ -101,6 +101,7 @@ module mbf_sequencer
   logic [1:0]          phase;
   logic [1:0]          phase_next;
   logic                strobe_mismatch;
+  logic                phase_known;
   logic                pending_q;
   logic                active_q;
   logic                first_cycle_q;
@@ -121,6 +122,7 @@ module mbf_sequencer
     .active     (active_q),
     .phase      (phase),
     .phase_next (phase_next),
+    .known      (phase_known),
     .mismatch   (strobe_mismatch)
   );
 
@@ -128,7 +130,7 @@ module mbf_sequencer
 
   // The start is decided one cycle ahead from the next phase, because the
   // group start loads about 250 working bits and must leave a register.
-  assign start_soon  = (pending_q | trigger_accept) & (phase_next == 2'd3);
+  assign start_soon  = (pending_q | trigger_accept) & phase_known & (phase_next == 2'd3);
   assign group_start = group_start_q;
   assign zone_end    = active_q & (phase == 2'd3) & (next_sample_q == 12'sd1024);
 

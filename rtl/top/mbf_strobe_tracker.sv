@@ -13,6 +13,7 @@ module mbf_strobe_tracker (
 
   output logic [1:0] phase,
   output logic [1:0] phase_next,
+  output logic       known,
   output logic       mismatch
 );
 
@@ -21,9 +22,12 @@ module mbf_strobe_tracker (
   // at phase 1, and a free strobe sets phase 2 for the following cycle.
   logic [1:0] phase_q;
   logic       watch_q;
+  logic       seen_q;
   logic       locked;
 
-  assign locked = busy | watch_q;
+  // No phase is known after a reset until a strobe has been seen, so until
+  // then a strobe sets the phase even while a trigger is pending.
+  assign locked = (busy | watch_q) & seen_q;
 
   assign phase_next = (strobe && !locked) ? 2'd2 : phase_q + 2'd1;
 
@@ -31,13 +35,16 @@ module mbf_strobe_tracker (
     if (!rst_n) begin
       phase_q <= 2'd0;
       watch_q <= 1'b0;
+      seen_q  <= 1'b0;
     end else begin
       phase_q <= phase_next;
       watch_q <= active;
+      seen_q  <= seen_q | strobe;
     end
   end
 
   assign phase    = phase_q;
+  assign known    = seen_q;
   assign mismatch = watch_q & (strobe ^ (phase_q == 2'd1));
 
 endmodule

@@ -58,3 +58,27 @@ scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
 reason = "APB reset, asserted asynchronously and released through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.req_q"]
+modes  = ["func"]
+reason = "APB request of the four-phase handshake, a level held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.ack_q"]
+modes  = ["func"]
+reason = "APB acknowledge of the four-phase handshake, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write"]
+modes  = ["func"]
+reason = "address, data and direction held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.rdata_q", "u_registers.error_q"]
+modes  = ["func"]
+reason = "read data and error held from before the acknowledge rises until the request falls"

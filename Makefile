@@ -35,7 +35,7 @@ test:
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/mbf_tile.test
 	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/vryheid_mbf.test
 
-early: mbf_tile-place vryheid_mbf-place
+early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --early build/mbf_tile/place.odb
 	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --early build/vryheid_mbf/place.odb
 

@@ -21,6 +21,7 @@ all: vryheid_mbf-place
 # ----------------------------------------------------------------------------
 -include flow/mbf_tile/stages.mk
 -include flow/vryheid_mbf/stages.mk
+include tests/sim.mk
 
 # ----------------------------------------------------------------------------
 # Test cases from the reference model
@@ -44,4 +45,4 @@ early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 # ----------------------------------------------------------------------------
 check-floorplan: vryheid_mbf-check
 
-ci: test early check-floorplan
+ci: test fourstate-sim early check-floorplan

@@ -86,3 +86,17 @@ output_pct = [0.0, 40.0]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 20.0
+
+# ----------------------------------------------------------------------------
+# Scan and structure
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the two scan chains are stitched after placement; scan_mode is in the RTL and compared as written"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dly_code[0]", "dly_code[1]", "dly_code[8]", "dly_code[9]", "dly_code[16]", "dly_code[17]", "dly_code[24]", "dly_code[25]"]
+reason = "the fine phase keeps only the upper FINE_BITS of code[4:0], so the two lowest bits of each delay byte are dropped at the tile's port"

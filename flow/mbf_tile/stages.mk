@@ -1,6 +1,6 @@
 # ============================================================================
 # stages.mk
-# Tile stages from synthesis to the placed views
+# Tile stages from synthesis to the routed views
 # ============================================================================
 
 include flow/common/flow.mk
@@ -12,7 +12,9 @@ TILE_SDC   := constraints/mbf_tile/func.sdc
 TILE_KIT   := flow/common/kit.tcl
 
 .PHONY: mbf_tile-synth mbf_tile-floorplan mbf_tile-pins mbf_tile-scan \
-        mbf_tile-pdn mbf_tile-place mbf_tile-views mbf_tile-image
+        mbf_tile-pdn mbf_tile-place mbf_tile-views mbf_tile-image \
+        mbf_tile-stitch mbf_tile-cts mbf_tile-grt mbf_tile-hold mbf_tile-route \
+        mbf_tile-final mbf_tile-gds mbf_tile-final-image
 
 mbf_tile-synth:     $(TILE_BUILD)/synth.v
 mbf_tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -62,7 +64,7 @@ $(eval $(call tile_stage,place,$(TILE_BUILD)/pdn.odb))
 # Views for the top level
 # ----------------------------------------------------------------------------
 
-$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/place.odb FORCE
+$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/final.odb FORCE
 	$(hash_inputs)
 
 # Each corner is written in a session of its own, because with several
@@ -86,3 +88,67 @@ $(TILE_BUILD)/image.sha: $(TILE_FLOW)/image.tcl $(TILE_BUILD)/place.odb FORCE
 
 $(TILE_BUILD)/place.png: $(TILE_BUILD)/image.sha
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(TILE_BUILD)/image.log $(TILE_FLOW)/image.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Scan chains to the routed database
+# ----------------------------------------------------------------------------
+
+mbf_tile-stitch:       $(TILE_BUILD)/stitch.odb
+mbf_tile-cts:          $(TILE_BUILD)/cts.odb
+mbf_tile-grt:          $(TILE_BUILD)/grt.odb
+mbf_tile-hold:         $(TILE_BUILD)/hold.odb
+mbf_tile-route:        $(TILE_BUILD)/route.odb
+mbf_tile-final:        $(TILE_BUILD)/final.odb
+mbf_tile-gds:          $(TILE_BUILD)/final.gds
+mbf_tile-final-image:  $(TILE_BUILD)/final.png
+
+$(eval $(call tile_stage,stitch,$(TILE_BUILD)/place.odb constraints/mbf_tile/shift.sdc))
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/stitch.odb))
+$(eval $(call tile_stage,grt,$(TILE_BUILD)/cts.odb))
+
+# The trial route leaves only its extracted wires, which size the hold
+# repair. The route that is kept follows that repair.
+$(TILE_BUILD)/trial.sha: $(TILE_FLOW)/trial.tcl $(TILE_KIT) $(TILE_BUILD)/grt.odb FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/trial.spef: $(TILE_BUILD)/trial.sha
+	$(OPENROAD_RUN) -log $(TILE_BUILD)/trial.log $(TILE_FLOW)/trial.tcl > /dev/null || { tail -20 $(TILE_BUILD)/trial.log; exit 1; }
+
+$(eval $(call tile_stage,hold,$(TILE_BUILD)/grt.odb $(TILE_BUILD)/trial.spef))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/hold.odb))
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and stream
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/finish.sha: $(TILE_FLOW)/finish.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/route.odb FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: $(TILE_BUILD)/finish.sha
+	$(OPENROAD_RUN) -log $(TILE_BUILD)/finish.log $(TILE_FLOW)/finish.tcl > /dev/null || { tail -20 $(TILE_BUILD)/finish.log; exit 1; }
+
+# The database was built on the platform's LEF views, which the stream
+# reads for the vias. Cell layouts come from the kit.
+TILE_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+TILE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+
+$(TILE_BUILD)/gds.sha: $(TILE_FLOW)/gds.py $(TILE_BUILD)/final.def FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sha
+	klayout -zz -rd design=$(TILE_BUILD)/final.def -rd top=mbf_tile -rd out=$@ \
+		-rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELLS)" \
+		-r $(TILE_FLOW)/gds.py > $(TILE_BUILD)/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Picture of the routed tile
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/final_image.sha: $(TILE_FLOW)/final_image.tcl $(TILE_BUILD)/final.odb FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final_image.sha
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(TILE_BUILD)/final_image.log $(TILE_FLOW)/final_image.tcl > /dev/null

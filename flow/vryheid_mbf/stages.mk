@@ -82,3 +82,70 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb $(TOP_FLOW)/picture.py
 
 vryheid_mbf-check: $(TOP_BUILD)/place.odb
 	CHECK_DB=$(TOP_BUILD)/place.odb $(TOP_OPENROAD) flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree to the routed database
+# ----------------------------------------------------------------------------
+
+.PHONY: vryheid_mbf-cts vryheid_mbf-grt vryheid_mbf-route vryheid_mbf-repair vryheid_mbf-finish \
+        vryheid_mbf-gds vryheid_mbf-image vryheid_mbf-signoff
+
+vryheid_mbf-cts:     $(TOP_BUILD)/cts.odb
+vryheid_mbf-grt:     $(TOP_BUILD)/grt.odb
+vryheid_mbf-route:   $(TOP_BUILD)/route.odb
+vryheid_mbf-repair:  $(TOP_BUILD)/repair.odb
+vryheid_mbf-finish:  $(TOP_BUILD)/final.odb
+vryheid_mbf-gds:     $(TOP_BUILD)/final.gds
+vryheid_mbf-image:   $(TOP_BUILD)/final.png
+
+# These stages run on six threads, pinned as the earlier ones are.
+TOP_CLOSE_THREADS  := 6
+TOP_CLOSE_OPENROAD := TILE_VIEWS=$(TOP_TILE_VIEWS) openroad -exit -no_init -no_splash -threads $(TOP_CLOSE_THREADS)
+TOP_CLOSING        := $(TOP_FLOW)/closing.tcl
+
+# $(call top_close_stage,STAGE,INPUT,OUTPUT) runs flow/vryheid_mbf/STAGE.tcl
+# on INPUT once the content of its script or inputs changes.
+define top_close_stage
+$(TOP_BUILD)/$(1).sha: $(TOP_FLOW)/$(1).tcl $(TOP_SCRIPTS) $(TOP_CLOSING) $(TOP_TILE) $(2) FORCE
+	$$(hash_inputs)
+
+$(TOP_BUILD)/$(3): $(TOP_BUILD)/$(1).sha
+	$(TOP_CLOSE_OPENROAD) -log $(TOP_BUILD)/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -20 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_close_stage,cts,$(TOP_BUILD)/place.odb,cts.odb))
+$(eval $(call top_close_stage,grt,$(TOP_BUILD)/cts.odb,grt.odb))
+$(eval $(call top_close_stage,route,$(TOP_BUILD)/grt.odb,route.odb))
+$(eval $(call top_close_stage,repair,$(TOP_BUILD)/route.odb,repair.odb))
+$(eval $(call top_close_stage,finish,$(TOP_BUILD)/repair.odb,final.odb))
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+# The stream holds the tile's own layout in each of its four instances.
+TOP_TILE_GDS  ?= build/mbf_tile/final.gds
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+
+$(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds.py $(TOP_TILE_GDS) FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha
+	klayout -zz -rd design=$(TOP_BUILD)/final.def -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+		-rd tile=$(TOP_TILE_GDS) -rd top=vryheid_mbf -rd out=$@ -r $(TOP_FLOW)/gds.py \
+		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+
+$(TOP_BUILD)/image.sha: $(TOP_FLOW)/image.tcl $(TOP_BUILD)/final.odb FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/image.sha
+	QT_QPA_PLATFORM=offscreen $(TOP_CLOSE_OPENROAD) -log $(TOP_BUILD)/image.log $(TOP_FLOW)/image.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+vryheid_mbf-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(TOP_CLOSE_THREADS) --out build/signoff/vryheid_mbf

@@ -1,0 +1,86 @@
+# ============================================================================
+# cts.tcl
+# Tile clock tree, timing and hold repair
+# ============================================================================
+
+source flow/common/kit.tcl
+
+set bank_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+read_db build/mbf_tile/stitch.odb
+read_kit_libs $bank_sram
+read_sdc constraints/mbf_tile/func.sdc
+apply_kit_settings
+
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty limits every pin to a fanout of 8, clock nets included,
+# so leaf clusters hold at most eight sinks. Dummy loads are left out,
+# because with two corners loaded the tree builder finds no layout for them
+# and stops (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable \
+    -sink_clustering_size         8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers     200 \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+
+estimate_parasitics -placement
+detailed_placement
+
+# Port delays count from the mean arrival at the registers, which only a
+# built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/mbf_tile/func.sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100
+
+# The rows along the SRAM pin edges were kept free of logic for the delay
+# cells of SRAM input hold, up to 1.0 ns a pin at the slow corner. Their
+# soft blockages are removed, so the repair can fill them.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+repair_timing -hold -hold_margin 0.05
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report build/mbf_tile/cts_timing.rpt
+
+report_clock_skew -digits 3 > $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+tee -file $report -append -quiet {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 \
+    -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 \
+    -fields {fanout cap slew} -digits 3 >> $report
+
+write_db build/mbf_tile/cts.odb

@@ -1,0 +1,99 @@
+# ============================================================================
+# hold.tcl
+# Hold repair on the trial route's extracted wires
+# ============================================================================
+
+source flow/common/kit.tcl
+
+set bank_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+read_db build/mbf_tile/grt.odb
+read_kit_libs $bank_sram
+apply_kit_settings
+
+set ::clock_tree_built 1
+read_sdc constraints/mbf_tile/func.sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The global route's estimate puts up to twice the extracted load on the
+# long register outputs that feed the SRAM data inputs, so hold into the
+# SRAMs reads up to 0.38 ns better there than on routed wires. Hold is
+# therefore repaired again on the wires of a trial route.
+read_spef build/mbf_tile/trial.spef
+
+set report build/mbf_tile/hold.rpt
+set file [open $report w]
+puts $file "Hold on the trial route before repair, slow and fast"
+close $file
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -format slack_only -digits 3 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# repair_timing replaces the extracted wires by its own estimate after its
+# first change, so the cells go in by hand. Each pass puts one delay cell in
+# front of every endpoint that lacks 0.1 ns of hold at either corner. The
+# margin covers the change from the trial route to the kept one (up to
+# 50 ps seen) and the lower RC at which the fast corner is signed off. New
+# wires carry no parasitics, which leaves the next pass pessimistic.
+set margin 0.10
+set added  0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set short {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 10000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            dict set short [get_full_name $pin] $pin
+        }
+    }
+    if {![dict size $short]} break
+
+    dict for {name pin} $short {
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+        if {[llength [get_ports -quiet $name]] || $setup < 1.0} {
+            puts "Hold left       $name, setup slack $setup ns"
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+            -buffer_name hold_delay_$added -net_name hold_delay
+        incr added
+    }
+}
+puts "Delay cells     $added"
+
+set file [open $report a]
+puts $file "After $added delay cells, without parasitics on their wires"
+close $file
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -format slack_only -digits 3 >> $report
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Plain fill only. The kit's decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+global_connect
+
+write_db build/mbf_tile/hold.odb

@@ -1,0 +1,129 @@
+# ============================================================================
+# repair.tcl
+# Repair on extracted wires and incremental route of vryheid_mbf
+# ============================================================================
+
+set stage_input build/vryheid_mbf/route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/closing.tcl
+set_propagated_clock [all_clocks]
+
+set reports $build/reports
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Both estimates read the long trunks of the register tree up to 60% slower
+# than extraction, so the tiles' registers come out later than the top's
+# once routed, and the long data wires carry more load than estimated.
+# Hold, slew and load are therefore checked again on the extracted wires.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+report_stage $reports/repair_before.rpt
+
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ============================================================================
+# Slew and load
+# ============================================================================
+
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner, so
+# slew and load are repaired with 15% to spare.
+repair_design -slew_margin 15 -cap_margin 15
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# repair_timing replaces the extracted wires by its own estimate after its
+# first change, so the delay cells go in by hand, one in front of each
+# endpoint that lacks 0.05 ns of hold at either corner. A tile input takes
+# its antenna cell along to the new net.
+set margin 0.05
+set short  {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set short [get_full_name $pin] $pin
+  }
+}
+
+set added 0
+dict for {name pin} $short {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+  if {[llength [get_ports -quiet $name]] || $setup < 1.0} {
+    puts "repair: hold left at $name, setup slack $setup ns"
+    continue
+  }
+  set loads [list $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend loads [get_pins [[$other getInst] getName]/A]
+      }
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads \
+    -buffer_name hold_delay_$added -net_name hold_delay_net_$added
+  incr added
+}
+puts "repair: $added delay cells for hold"
+
+join_fences
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+
+# Each net whose pins changed or moved loses its wires and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins    [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set changed [expr {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne $pins}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $locations $name] || [dict get $locations $name] ne [[$iterm getInst] getLocation]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "repair: $rerouted nets rerouted"
+
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+
+route_with_diodes $reports/repair_drc.rpt
+
+check_placement -verbose
+if {![design_is_routed]} {
+  error "repair: unrouted nets remain"
+}
+if {[check_antennas -report_file $reports/repair_antennas.rpt]} {
+  error "repair: antenna violations remain, see $reports/repair_antennas.rpt"
+}
+
+write_db $build/repair.odb

@@ -20,7 +20,9 @@ changed before they were committed.
    R2    mbf_tile      3ab1442  placement     +1.408    0.000    -0.414    0         \-     52.75% of 2,459,314 um2
    R3    vryheid_mbf   \-       placement     +1.184    0.000    \-        1,723     \-     83% of the core
    R4    vryheid_mbf   c44e6c5  placement     +1.184    0.000    \-        0         \-     83% of the core
+   R5    mbf_tile      5c457b8  sign-off      +1.222    0.000    +0.047    0         0      54.0%, 19,518 cells
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
-``r02_tile_placement.rst`` and ``r03_top_placement.rst``.
+``r02_tile_placement.rst``, ``r03_top_placement.rst`` and
+``r05_tile_route_signoff.rst``.

@@ -19,9 +19,12 @@ their tiles and the output stage at the east end. It is made by
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size; the
-tile is being taken through the clock tree and routing. Every open item is
-listed in `signoff/pending`.
+The design is **not signed off**. The element tile is routed and its whole
+sign-off run passes every check but the figure record, which needs a
+recorded run (run R5). The top is placed at full size and is being taken
+through its clock tree and routing; it has no whole sign-off run yet, and no
+flat timing across both levels. Every open item is listed in
+`signoff/pending`.
 
 The table below gives each target against the measured result, with the run
 (see `runs/runs.rst`) and the commit that made it.
@@ -39,9 +42,14 @@ The table below gives each target against the measured result, with the run
 | outline | about 4:1 | 7,320 x 1,690 um, 4.33:1 | R4, c44e6c5 |
 | setup at 103 MHz, slow corner, tile | no negative slack | +1.408 ns placed, ideal clock | R2, 3ab1442 |
 | setup at 103 MHz, slow corner, top | no negative slack | +1.184 ns placed, ideal clock | R4, c44e6c5 |
-| hold, slow and fast corners | no negative slack | not yet measured after the clock tree | open |
-| scan shift 25 MHz, every chain | passes | not yet simulated | open |
-| static IR drop | at most 3% per rail | not yet measured | open |
+| setup at 103 MHz, slow corner, routed tile | no negative slack | +1.222 ns | R5, 5c457b8 |
+| hold, routed tile, fast and slow corners | no negative slack | +0.047 ns and +0.263 ns | R5, 5c457b8 |
+| scan shift 40 ns, routed tile | no negative slack | +19.80 ns setup, +0.047 ns hold | R5, 5c457b8 |
+| DRC and LVS, routed tile | no marker, pins match | 0 markers, LVS passes | R5, 5c457b8 |
+| static IR drop, tile share | at most 1.5% | 0.08% | R5, 5c457b8 |
+| hold, top, fast and slow corners | no negative slack | not yet measured after the clock tree | open |
+| scan shift 25 MHz, every chain | passes | 12 chains pass on the placed top and routed tile | `make scan-shift-sim`, 71412e8 |
+| static IR drop, both levels added | at most 3% per rail | top share not yet measured | open |
 | flat timing across both levels | every target, both modes | not yet run | open |
 
 The placed timing is with scan flops, 5% OCV and the 300 ps setup

@@ -26,8 +26,10 @@ detailed_route -output_drc $report_drc \
 # has taken every free site, so it is lifted for the repair and put back
 # before the tile is routed again. The diodes are placed legally by the
 # repair itself. A detailed_placement here would leave the router some
-# 55,000 markers to clear, although it moves no cell.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# 55,000 markers to clear, although it moves no cell. Each new route can
+# break the ratio on a net or two that met it before, so up to five rounds
+# are allowed.
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement

@@ -64,13 +64,17 @@ $(eval $(call tile_stage,place,$(TILE_BUILD)/pdn.odb))
 # Views for the top level
 # ----------------------------------------------------------------------------
 
-$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/final.odb FORCE
+# TILE_VIEW_STAGE = place gives views of the placed tile, which CI uses to
+# place the top without routing the tile.
+TILE_VIEW_STAGE ?= final
+
+$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb FORCE
 	$(hash_inputs)
 
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output. The slow session
 # also writes the abstract.
-tile_view = VIEW_CORNER=$(1) $(OPENROAD_RUN) -log $(TILE_BUILD)/views_$(1).log $(TILE_FLOW)/views.tcl > /dev/null \
+tile_view = VIEW_CORNER=$(1) VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD_RUN) -log $(TILE_BUILD)/views_$(1).log $(TILE_FLOW)/views.tcl > /dev/null \
 	|| { tail -20 $(TILE_BUILD)/views_$(1).log; exit 1; }
 
 $(TILE_BUILD)/views/mbf_tile.lef $(TILE_BUILD)/views/mbf_tile_slow.lib &: $(TILE_BUILD)/views.sha

@@ -65,8 +65,8 @@ testbench rather than a missed test.
    ==============================================  ===============================================
    an inverted hold register (tile sum, fine       the inverted value flips back on the next cycle,
    phase)                                          which is the cycle in which it is read
-                                                   a mutant in every tile copy of the pass-through  four inversions along the chain cancel at
-   bit                                             ``pt_out``
+   pass-through bit inverted in every tile copy    four inversions along the chain cancel at
+                                                   ``pt_out``
    ``sum_valid`` stuck at 1, tile reset removed    the stations and the sequencer qualify and clear
                                                    the same signals
    bit 15 of one add input inverted                every column of H4 has an even number of plus

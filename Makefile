@@ -46,3 +46,14 @@ early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 check-floorplan: vryheid_mbf-check
 
 ci: test fourstate-sim early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean build, then the project's own runs
+# ----------------------------------------------------------------------------
+signoff: mbf_tile-gds mbf_tile-views
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS)
+	$(MAKE) vryheid_mbf-gds
+	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS)
+	$(MAKE) fourstate-sim scan-shift-sim
+	for mode in func shift; do for corner in slow fast; do \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit flow/flat_timing.tcl || exit 1; done; done

@@ -27,7 +27,8 @@ The lines below are from ``hold.rpt``.
 
 The whole sign-off run of the routed tile (``signoff run
 signoff/mbf_tile.toml``) passed every check but ``record``, which needs a
-first run with ``--record``. The first run before it failed ``equiv`` and
+first run with ``--record``. The recorded run that followed gave SIGNOFF
+PASS, and its figures are in ``runs/signoff.csv``. The first run before it failed ``equiv`` and
 ``rtl`` because scan was not declared as inserted, and ``structure`` because
 the two dropped bits of each delay byte were not listed. Both were
 configuration faults and were fixed in ``signoff/mbf_tile.toml``.

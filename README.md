@@ -20,8 +20,7 @@ their tiles and the output stage at the east end. It is made by
 ## Status
 
 The design is **not signed off**. The element tile is routed and its whole
-sign-off run passes every check but the figure record, which needs a
-recorded run (run R5). The top is placed at full size and is being taken
+sign-off run gives SIGNOFF PASS (run R5, recorded in `runs/signoff.csv`). The top is placed at full size and is being taken
 through its clock tree and routing; it has no whole sign-off run yet, and no
 flat timing across both levels. Every open item is listed in
 `signoff/pending`.
@@ -72,6 +71,7 @@ KLayout, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
 | `make ci` | `make test`, both levels through placement, the early sign-off runs and the floorplan check |
 | `make mbf_tile-place`, `make vryheid_mbf-place` | one level through placement, stage by stage |
 | `make mbf_tile-views` | the tile's LEF abstract and Liberty models for the top |
+| `make signoff` | both levels to GDS, the sign-off runs of both, the scan shift, four-state and flat timing runs |
 | `make cases` | the test cases from the reference model |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the

@@ -98,6 +98,40 @@ foreach tile [$block getInsts] {
 # nets run 30 um across it from the neighbouring tile's outputs.
 puts "grt: $diodes antenna cells at the tiles, [llength $no_row] tile inputs face a channel without rows"
 
+# ============================================================================
+# SRAM outputs
+# ============================================================================
+
+# An SRAM output drives at most 64 fF, which the extracted wire of the west
+# SRAM's read data reached at about 250 um, and repair_design inserts
+# nothing on a macro's pin. Each SRAM output whose farthest load lies over
+# 150 um away gets a buffer below the pin, past the keep-out.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach > 150 * $dbu} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 12.0}]] \
+        -buffer_name sram_buffer_$sram_buffers -net_name sram_buffer_net_$sram_buffers
+      incr sram_buffers
+    }
+  }
+}
+puts "grt: $sram_buffers SRAM outputs buffered at the pin"
+
 join_fences
 detailed_placement
 global_connect

@@ -1,6 +1,6 @@
 # ============================================================================
 # stages.mk
-# Top level stages from synthesis to the placed design
+# Top level stages from synthesis to GDS and sign-off
 # ============================================================================
 
 include flow/common/flow.mk

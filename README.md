@@ -10,19 +10,19 @@ and the block emits one 64-bit word every four cycles. The element tile
 under the top `vryheid_mbf`, which holds the firing sequencer, the delay
 profile in two 256x32 SRAMs, the summing stations and an APB3 slave.
 
-![Placed top level](doc/images/vryheid_mbf_place.png)
+![Routed top level](doc/images/vryheid_mbf_final.png)
 
-The picture shows the placed top (run R4): the four tiles in grey, the
-profile SRAMs in blue at the centre of the north strip, the stations above
-their tiles and the output stage at the east end. It is made by
-`make vryheid_mbf-picture` (`flow/vryheid_mbf/picture.py`).
+The picture shows the routed top (run R6): the four tile abstracts in a row,
+the profile SRAMs at the centre of the north strip, the stations above their
+tiles and the output stage at the east end. It is made by
+`make vryheid_mbf-image` and reduced to 1,200 pixels with ImageMagick.
 
 ## Status
 
 The design is **not signed off**. The element tile is routed and its whole
-sign-off run gives SIGNOFF PASS (run R5, recorded in `runs/signoff.csv`). The top is placed at full size and is being taken
-through its clock tree and routing; it has no whole sign-off run yet, and no
-flat timing across both levels. Every open item is listed in
+sign-off run gives SIGNOFF PASS (run R5, recorded in `runs/signoff.csv`). The top is routed with no router or antenna
+violation (run R6, the flow's own timing), but its whole sign-off run had not
+finished, and there is no flat timing across both levels yet. Every open item is listed in
 `signoff/pending`.
 
 The table below gives each target against the measured result, with the run
@@ -46,7 +46,8 @@ The table below gives each target against the measured result, with the run
 | scan shift 40 ns, routed tile | no negative slack | +19.80 ns setup, +0.047 ns hold | R5, 5c457b8 |
 | DRC and LVS, routed tile | no marker, pins match | 0 markers, LVS passes | R5, 5c457b8 |
 | static IR drop, tile share | at most 1.5% | 0.08% | R5, 5c457b8 |
-| hold, top, fast and slow corners | no negative slack | not yet measured after the clock tree | open |
+| setup, routed top, slow corner | no negative slack | +0.957 ns (flow's own extraction, estimate) | R6, this commit |
+| hold, routed top, fast corner | no negative slack | +0.051 ns (flow's own extraction, estimate) | R6, this commit |
 | scan shift 25 MHz, every chain | passes | 12 chains pass on the placed top and routed tile | `make scan-shift-sim`, 71412e8 |
 | static IR drop, both levels added | at most 3% per rail | top share not yet measured | open |
 | flat timing across both levels | every target, both modes | not yet run | open |

@@ -61,13 +61,13 @@ reason = "APB reset, asserted asynchronously and released through a synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_slave.req_q"]
+from   = ["u_apb_slave.req"]
 modes  = ["func"]
 reason = "APB request of the four-phase handshake, a level held until acknowledged"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.ack_q"]
+from   = ["u_registers.apb_ack"]
 modes  = ["func"]
 reason = "APB acknowledge of the four-phase handshake, a level held until the request falls"
 
@@ -79,6 +79,15 @@ reason = "address, data and direction held from before the request rises until t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.rdata_q", "u_registers.error_q"]
+from   = ["u_registers.apb_rdata", "u_registers.apb_error"]
 modes  = ["func"]
 reason = "read data and error held from before the acknowledge rises until the request falls"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's four chains are stitched after placement and join the tiles' chains to the die ports"

@@ -12,7 +12,7 @@ export NUM_THREADS
 SIGNOFF      := signoff
 LEVELS       := mbf_tile vryheid_mbf
 
-.PHONY: all ci test cases check-floorplan signoff views clean
+.PHONY: all ci test cases check-floorplan signoff flat-timing views clean
 
 all: vryheid_mbf-place
 
@@ -22,6 +22,7 @@ all: vryheid_mbf-place
 -include flow/mbf_tile/stages.mk
 -include flow/vryheid_mbf/stages.mk
 include tests/sim.mk
+include flow/checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Test cases from the reference model
@@ -33,8 +34,8 @@ cases:
 # Testbench, mutants and early constraint checks
 # ----------------------------------------------------------------------------
 test:
-	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/mbf_tile.test
-	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/vryheid_mbf.test
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mbf_tile.test
+	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/vryheid_mbf.test
 
 early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --early build/mbf_tile/place.odb
@@ -55,5 +56,25 @@ signoff: mbf_tile-gds mbf_tile-views
 	$(MAKE) vryheid_mbf-gds
 	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS)
 	$(MAKE) fourstate-sim scan-shift-sim
-	for mode in func shift; do for corner in slow fast; do \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit flow/flat_timing.tcl || exit 1; done; done
+	$(MAKE) flat-timing own-checks
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels from their sign-off outputs
+# ----------------------------------------------------------------------------
+
+# Fail once: a tile SDC whose adc_data budget is cut to 4.0 ns must flag
+# every tile's adc group as over budget.
+#   sed 's/^set adc_budget .*/set adc_budget 4.0/' constraints/mbf_tile/func.sdc > build/flat/cut.sdc
+#   FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_SDC=build/flat/cut.sdc sta -no_init -exit flow/flat_timing.tcl
+
+FLAT_CONTEXTS := func_slow func_fast shift_slow shift_fast
+
+flat-timing:
+	@mkdir -p build/flat; failed=""; \
+	for context in $(FLAT_CONTEXTS); do \
+		rm -f build/flat/$$context.txt; \
+		FLAT_MODE=$${context%_*} FLAT_CORNER=$${context#*_} sta -no_init -exit flow/flat_timing.tcl \
+			> build/flat/$$context.log 2>&1 || failed="$$failed $$context"; \
+		cat build/flat/$$context.txt 2>/dev/null || failed="$$failed $$context"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi

@@ -480,6 +480,60 @@ input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 In ``shift`` every port has 40% of the 40 ns shift period.
 
+11.1 Clock trees
+----------------
+
+Each tile has its own ``clk`` tree, rooted at the tile's clock pin in the
+centre of its north edge. The tree builder clusters at most eight sinks per
+leaf buffer, because the kit limits every pin to a fanout of 8. The four
+element SRAMs hang on a separate short branch from the same pin.
+
+At the top, the register tree of the north strip is built by the tree
+builder with the tiles and the profile SRAMs taken off the clock. The tiles
+are then fed by a spine of ``sg13g2_buf_16`` stages along the first row of the
+north strip. The spine starts midway between the clock pins of the outer
+tiles and splits into equal legs of at most 450 um a stage, so that all four
+tiles see the same number of stages and nearly the same wire. Each profile
+SRAM joins the register tree. The tiles' insertion delay comes from their
+timing views, so the top tree is balanced against the latency that the views
+give.
+
+Port budgets count from the mean clock arrival at the registers, so
+insertion delay alone costs no budget. The clock trees are held to the
+limits below, measured flat across both levels with extracted parasitics.
+Insertion is counted from the die's ``clk`` pin to the mean of the
+registers, and a spread is the latest register arrival minus the earliest.
+SRAM clock pins count as registers.
+
+.. table:: Clock tree limits
+
+   ======================================  ===========  =========  ==========
+   figure                                  corner       limit      reason
+   ======================================  ===========  =========  ==========
+   die insertion, ``clk``                  slow         3.0 ns     OCV
+   tile insertion, tile pin to registers   slow         1.5 ns     OCV
+   spread within one tile                  slow, fast   0.25 ns    hold
+   spread of the four tile means           slow, fast   0.15 ns    budgets
+   spread of ``pclk``                      slow, fast   0.25 ns    hold
+   ======================================  ===========  =========  ==========
+
+The derates of 5% act on the parts of a launch and capture path that are not
+shared, so 3.0 ns of insertion can cost up to 0.3 ns between registers that
+part at the root. A spread within a tile above 0.25 ns would leave hold repair
+on every short path of the tile. One tile netlist and one budget set serve
+all four instances, which holds only while the four tiles see the same clock
+arrival, within 0.15 ns.
+
+11.2 Tile port budgets
+----------------------
+
+The tile is constrained alone with one budget per port group, counted from
+the mean clock arrival at its registers. The first budgets were estimates
+from the floorplan. They were set again once, from the worst of the four
+tile contexts in the first flat timing of the routed levels, and are not
+changed again. The table of both, with the worst flat context of each group,
+is kept in ``doc/budgets.rst``.
+
 12. Memories
 ============
 

@@ -66,30 +66,54 @@ puts $out [format "flat %-5s %-4s setup %8.3f ns  hold %8.3f ns" $mode $role [ex
 # Tile port groups in each context
 # ----------------------------------------------------------------------------
 
-# Budgets as the tile's constraints state them
+# Budgets as the tile's constraints state them. FLAT_TILE_SDC names another
+# file, which is how the check is shown to fail on a budget it cannot meet.
+set tile_sdc [expr {[info exists ::env(FLAT_TILE_SDC)] ? $::env(FLAT_TILE_SDC) : "constraints/mbf_tile/$mode.sdc"}]
 set budget {}
-set sdc [open constraints/mbf_tile/func.sdc]
+set uncertainty ""
+set sdc [open $tile_sdc]
 foreach line [split [read $sdc] \n] {
   if {[regexp {^set (\w+)_budget\s+([0-9.]+)} $line -> name value]} {
     dict set budget $name $value
   }
+  if {[regexp {^set_clock_uncertainty -setup ([0-9.]+)} $line -> value]} {
+    set uncertainty $value
+  }
 }
 close $sdc
+if {$uncertainty eq ""} {
+  error "flat timing: no setup uncertainty in $tile_sdc"
+}
 
 # group  direction  budget  pin patterns
-set groups {
-  adc     in   adc     {adc_data*}
-  tx      out  tx      {tx_code*}
-  pt_in   in   pt_in   {pt_in_*}
-  pt_out  out  pt_out  {pt_out_*}
-  north   in   north   {seq_* dly_*}
-  reset   in   reset   {rst_n}
-  sum     out  sum     {sum_*}
+if {$mode eq "func"} {
+  set groups {
+    adc     in   adc     {adc_data*}
+    tx      out  tx      {tx_code*}
+    pt_in   in   pt_in   {pt_in_*}
+    pt_out  out  pt_out  {pt_out_*}
+    north   in   north   {seq_* dly_*}
+    reset   in   reset   {rst_n}
+    sum     out  sum     {sum_*}
+  }
+} else {
+  set groups {
+    adc      in   adc      {adc_data*}
+    tx       out  tx       {tx_code*}
+    pt_in    in   pt_in    {pt_in_*}
+    pt_out   out  pt_out   {pt_out_*}
+    north    in   north    {seq_* dly_*}
+    reset    in   reset    {rst_n}
+    sum      out  sum      {sum_*}
+    scan_in  in   scan_in  {scan_in*}
+    scan_out out  scan_out {scan_out*}
+  }
 }
 
 set period [expr {[[sta::find_clock clk] period] * 1e9}]
 set latencies [clock_arrival::latencies]
 
+# Mean clock arrival at one tile's registers, the point its budgets count from
 proc tile_mean_latency {latencies tile} {
   set values {}
   dict for {pin corners} [dict get $latencies clk] {
@@ -105,44 +129,127 @@ proc tile_mean_latency {latencies tile} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
 }
 
-set misses 0
-if {$mode eq "func" && $role eq "slow"} {
-  foreach {group direction name patterns} $groups {
-    foreach tile {0 1 2 3} {
-      set mean  [tile_mean_latency $latencies $tile]
-      set worst -1e9
-      set slack 1e9
-      foreach pattern $patterns {
-        foreach pin [get_pins -quiet u_tile$tile/$pattern] {
-          set vertex [lindex [$pin vertices] 0]
-          set path   [sta::vertex_worst_slack_path $vertex max]
-          if {$path eq "NULL" || [$path is_null]} continue
-          set arrival [expr {[$path arrival] * 1e9}]
-          set margin  [expr {[$path slack] * 1e9}]
-          if {$direction eq "in"} {
-            set outside [expr {$arrival - $mean}]
-          } else {
-            set outside [expr {$period + $mean - $arrival - $margin}]
-          }
-          set worst [expr {max($worst, $outside)}]
-          set slack [expr {min($slack, $margin)}]
-        }
+# The leaf pin just inside the tile on a path: the first for an input, the
+# last before the path leaves the tile for an output.
+proc inside_pin {end tile direction} {
+  set found ""
+  set pins [[$end path] pins]
+  # The path lists its pins from the endpoint back; walk them from the start.
+  if {[lindex $pins 0] eq [$end pin]} {
+    set pins [lreverse $pins]
+  }
+  if {[lindex $pins end] ne [$end pin]} {
+    error "flat timing: the path through u_tile$tile does not end at its endpoint"
+  }
+  foreach pin $pins {
+    set inside [string match "u_tile$tile/*" [get_full_name $pin]]
+    if {$direction eq "in" && $inside} {
+      return $pin
+    }
+    if {$direction eq "out"} {
+      if {$inside} {
+        set found $pin
+      } elseif {$found ne ""} {
+        return $found
       }
-      if {$worst < -1e8} {
-        puts $out [format "MISS  %-7s tile %d  no timed pin" $group $tile]
-        incr misses
-        continue
-      }
-      set limit [dict get $budget $name]
-      set flag  [expr {$worst <= $limit ? "ok" : "over"}]
-      puts $out [format "%-5s %-7s tile %d  %-3s outside %6.3f ns  budget %5.2f ns  slack %7.3f ns" \
-        $flag $group $tile $direction $worst $limit $slack]
     }
   }
+  return $found
+}
+
+set misses 0
+set paths_report build/flat/${mode}_${role}_paths.txt
+file delete $paths_report
+puts $out ""
+puts $out "Tile port groups. outside: for an input, its latest arrival at the first cell"
+puts $out "inside the tile; for an output, the time the path may take after the last cell"
+puts $out "inside the tile; both counted from the mean clock arrival at that tile's"
+puts $out "registers, as the tile's budgets are."
+puts $out ""
+puts $out [format "%-5s %-8s %-6s %-3s %10s %8s %10s %10s" flag group tile dir outside budget setup hold]
+foreach {group direction name patterns} $groups {
+  set group_worst_slack 1e9
+  set group_worst_pin ""
+  foreach tile {0 1 2 3} {
+    set mean  [tile_mean_latency $latencies $tile]
+    set worst -1e9
+    set setup_slack 1e9
+    set hold_slack  1e9
+    set worst_pin ""
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet u_tile$tile/$pattern] {
+        set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} continue
+        set end  [lindex $ends 0]
+        set leaf [inside_pin $end $tile $direction]
+        if {$leaf eq ""} {
+          error "flat timing: no leaf pin inside u_tile$tile on the path through [get_full_name $pin]"
+        }
+        set vertex [lindex [$leaf vertices] 0]
+        if {$direction eq "in"} {
+          set arrival [[sta::vertex_worst_arrival_path $vertex max] arrival]
+          set outside [expr {$arrival * 1e9 - $mean}]
+        } else {
+          # The time required at the leaf is its arrival plus the slack of
+          # the path that ends beyond it.
+          set arrival  [[sta::vertex_worst_arrival_path $vertex max] arrival]
+          set required [expr {($arrival + [$end slack]) * 1e9}]
+          set outside   [expr {$period + $mean - $uncertainty - $required}]
+        }
+        if {$outside > $worst} {
+          set worst $outside
+          set worst_pin $pin
+        }
+        set slack [expr {[$end slack] * 1e9}]
+        set setup_slack [expr {min($setup_slack, $slack)}]
+        if {$slack < $group_worst_slack} {
+          set group_worst_slack $slack
+          set group_worst_pin $pin
+        }
+        set holds [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $holds] > 0} {
+          set hold_slack [expr {min($hold_slack, [[lindex $holds 0] slack] * 1e9)}]
+        }
+      }
+    }
+    # Scan shift blocks the functional data paths, so there a group may have
+    # no timed pin at all. In func every group must have one.
+    if {$worst < -1e8} {
+      if {$mode eq "func"} {
+        puts $out [format "%-5s %-8s tile %d %-3s no timed pin" MISS $group $tile $direction]
+        incr misses
+      } else {
+        puts $out [format "%-5s %-8s tile %d %-3s no timed pin in this mode" none $group $tile $direction]
+      }
+      continue
+    }
+    set limit [dict get $budget $name]
+    if {$worst > $limit || $setup_slack < 0 || $hold_slack < 0} {
+      set flag over
+      incr misses
+    } else {
+      set flag ok
+    }
+    puts $out [format "%-5s %-8s tile %d %-3s %7.3f ns %5.2f ns %7.3f ns %7.3f ns  %s" \
+      $flag $group $tile $direction $worst $limit $setup_slack $hold_slack [get_full_name $worst_pin]]
+  }
+  # The worst setup path through the group, in full
+  if {$group_worst_pin eq ""} continue
+  set stream [open $paths_report a]
+  puts $stream "==== $group: worst setup path through [get_full_name $group_worst_pin]"
+  close $stream
+  report_checks -through $group_worst_pin -path_delay max -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $paths_report
+}
+
+if {$setup < 0 || $hold < 0} {
+  puts $out "MISS  whole design: negative slack"
+  incr misses
 }
 
 close $out
 puts [exec cat $report]
 if {$misses > 0} {
+  puts "flat timing: $misses misses"
   exit 1
 }

@@ -33,42 +33,42 @@ name = "shift"
 sdc  = ["constraints/mbf_tile/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port budgets of the tile, from the worst of its four contexts
+# Port budgets of the tile, set once from the worst flat context
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["adc_data*"]
 modes     = ["func"]
-input_ns  = [0.0, 4.4]
+input_ns  = [0.0, 4.7]
 
 [[timing.port]]
 name      = ["tx_code*"]
 modes     = ["func"]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name      = ["pt_in_*"]
 modes     = ["func"]
-input_ns  = [0.0, 5.4]
+input_ns  = [0.0, 5.5]
 
 [[timing.port]]
 name      = ["pt_out_*"]
 modes     = ["func"]
-output_ns = [0.0, 5.4]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name      = ["seq_*", "dly_*"]
 modes     = ["func"]
-input_ns  = [0.0, 1.2]
+input_ns  = [0.0, 0.6]
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.0, 2.7]
 
 [[timing.port]]
 name      = ["sum_*"]
 modes     = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 5.8]
 
 [[timing.port]]
 name       = ["scan_*"]
@@ -77,10 +77,45 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name      = ["adc_data*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.8]
+
+[[timing.port]]
+name      = ["tx_code*"]
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = ["pt_in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.6]
+
+[[timing.port]]
+name      = ["pt_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 16.3]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 19.3]
+
+[[timing.port]]
+name      = ["scan_en", "scan_mode", "scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 17.3]
 
 [[timing.port]]
 name    = ["*"]

@@ -4,19 +4,20 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Port budgets (ns, worst of the four placed tile contexts)
+# Port budgets (ns)
 # ----------------------------------------------------------------------------
 
-# Each budget adds 0.3 ns for the offset between the die's mean clock
-# arrival and the tile registers, and is rounded up.
-set adc_budget    4.4   ;# die input 3.9 + margin-row buffer 0.13 + 0.3
-set tx_budget     4.4   ;# die output 3.9 + reset gate into 20 fF 0.2 + 0.3
-set pt_in_budget  5.4   ;# end tile: die input 4.9 + margin-row buffer 0.13 + 0.3
-set pt_out_budget 5.4   ;# end tile: die output 4.9 + margin-row buffer 0.13 + 0.3
-set north_budget  1.2   ;# station clock-to-output 0.25 + 1.2 mm of buffered strip wire 0.55 + 0.3
-set reset_budget  2.0   ;# top reset register up to 2.9 mm away 0.25 + 1.0 + fan-out 0.3 + 0.3
-set sum_budget    3.0   ;# 0.3 mm and a buffer 0.23 + 21-bit station adder 2.0 + setup 0.2 + 0.3
-set scan_budget   3.884 ;# 40% of the period
+# Set once from the flat timing of the routed levels: the worst of the four
+# tile contexts, rounded up to 0.1 ns, plus 0.1 ns. They count from the mean
+# clock arrival at the tile's registers.
+set adc_budget    4.7   ;# tile 0, 4.521
+set tx_budget     4.3   ;# tile 3, 4.141
+set pt_in_budget  5.5   ;# tile 0 from the die edge, 5.377
+set pt_out_budget 5.2   ;# tile 3 to the die edge, 5.015
+set north_budget  0.6   ;# tile 0, 0.486
+set reset_budget  2.7   ;# tile 1, 2.555
+set sum_budget    5.8   ;# tile 3, 5.665
+set scan_budget   3.884 ;# 40% of the period, no path in this mode
 
 # ----------------------------------------------------------------------------
 # Clock

@@ -38,15 +38,56 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------------
-# Every port on clk
+# Port budgets (ns)
 # ----------------------------------------------------------------------------
 
-# The tester drives and strobes every pin in step with the shift clock, at
-# 40% of the period on each side.
-set tile_inputs  [all_inputs -no_clocks]
-set tile_outputs [all_outputs]
+# Set once from the flat timing of the routed levels, as in func: the worst
+# of the four tile contexts, rounded up to 0.1 ns, plus 0.1 ns. The pulser
+# codes have no timed path in shift and keep 40% of the period.
+set adc_budget      16.8 ;# tile 0, 16.621
+set tx_budget       16.0 ;# no timed path
+set pt_in_budget    16.6 ;# tile 0 from the die edge, 16.477
+set pt_out_budget   16.3 ;# tile 3 to the die edge, 16.115
+set north_budget     0.6 ;# tile 0, 0.486
+set reset_budget    19.3 ;# tile 1, 19.109
+set sum_budget       5.8 ;# tile 3, 5.665
+set scan_in_budget  18.1 ;# tile 0, 17.917
+set scan_out_budget 17.3 ;# tile 0, 17.172
 
-set_input_delay  {*}$outside -max 16.0 $tile_inputs
-set_input_delay  {*}$outside -min 0.0  $tile_inputs
-set_output_delay {*}$outside -max 16.0 $tile_outputs
-set_output_delay {*}$outside -min 0.0  $tile_outputs
+# ----------------------------------------------------------------------------
+# South: front end
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $adc_budget [get_ports adc_data*]
+set_input_delay  {*}$outside -min 0.0         [get_ports adc_data*]
+set_output_delay {*}$outside -max $tx_budget  [get_ports tx_code*]
+set_output_delay {*}$outside -min 0.0         [get_ports tx_code*]
+
+# ----------------------------------------------------------------------------
+# West and east: pass-through bus
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $pt_in_budget  [get_ports pt_in_*]
+set_input_delay  {*}$outside -min 0.0            [get_ports pt_in_*]
+set_output_delay {*}$outside -max $pt_out_budget [get_ports pt_out_*]
+set_output_delay {*}$outside -min 0.0            [get_ports pt_out_*]
+
+# ----------------------------------------------------------------------------
+# North: station commands, delay codes, reset and tile sum
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $north_budget [get_ports {seq_* dly_*}]
+set_input_delay  {*}$outside -min 0.0           [get_ports {seq_* dly_*}]
+set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0           [get_ports rst_n]
+set_output_delay {*}$outside -max $sum_budget   [get_ports sum_*]
+set_output_delay {*}$outside -min 0.0           [get_ports sum_*]
+
+# ----------------------------------------------------------------------------
+# North: scan
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $scan_in_budget  [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay  {*}$outside -min 0.0              [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0              [get_ports scan_out*]

@@ -1,0 +1,87 @@
+=====================================
+Vryheid-MBF tile port budgets
+=====================================
+
+1. Budgets
+==========
+
+The tile ``mbf_tile`` is constrained alone, with one input or output delay
+per port group in each mode. A budget is the time that the top may take
+outside the tile, counted from the mean clock arrival at the tile's
+registers. The tile is placed four times, and one constraint set must hold
+in every context: the end tiles meet the die edge on the pass-through bus,
+the middle ones meet a neighbour tile, and each tile sits at a different
+distance from its station and from the top's adder chain.
+
+The first budgets were estimated from the floorplan. They were set again
+once, after the first flat timing of both routed levels with extracted
+parasitics (run R7), and are not changed again. Each new budget is the
+worst of the four tile contexts, rounded up to 0.1 ns, plus 0.1 ns.
+
+The worst context of a group is measured by ``flow/flat_timing.tcl``. For an
+input, it is the latest arrival at the first cell inside the tile. For an
+output, it is the time that the path may take after the last cell inside
+the tile, with the setup uncertainty left out as the tile's own timing
+counts it. Both count from the mean clock arrival at that tile's registers.
+
+2. Functional mode
+==================
+
+The table below gives the ``func`` budgets at the 9.708 ns period. The worst
+context is the worst of the slow and fast corners, which is always the slow
+one.
+
+.. table:: Budgets in ``func``
+
+   ================================  =====  ========  =========================  ========
+   ports                             dir    before    worst context (R7)         after
+   ================================  =====  ========  =========================  ========
+   ``adc_data``                      in     4.4 ns    4.521 ns, ``u_tile0``      4.7 ns
+   ``tx_code``                       out    4.4 ns    4.141 ns, ``u_tile3``      4.3 ns
+   ``pt_in_*``                       in     5.4 ns    5.377 ns, ``u_tile0``      5.5 ns
+   ``pt_out_*``                      out    5.4 ns    5.015 ns, ``u_tile3``      5.2 ns
+   ``seq_*``, ``dly_*``              in     1.2 ns    0.486 ns, ``u_tile0``      0.6 ns
+   ``rst_n``                         in     2.0 ns    2.555 ns, ``u_tile1``      2.7 ns
+   ``sum_*``                         out    3.0 ns    5.665 ns, ``u_tile3``      5.8 ns
+   ``scan_*``                        both   40%       no timed path              40%
+   ================================  =====  ========  =========================  ========
+
+Three first estimates were short. The ADC inputs pass a port buffer and the
+wire from the die pin, which the estimate undercounted. The reset fans out
+from the core reset synchronizer in the north strip to all four tiles. The
+tile sum of ``u_tile3`` enters its station's 21-bit adder through delay
+cells that the top's hold repair added, about 2 ns in all, where the
+estimate allowed for the adder alone.
+
+The middle tiles' ``pt_in_*`` and ``pt_out_*`` meet a neighbour tile and
+use under 2.3 ns, so the budgets of that group are set by ``u_tile0`` and
+``u_tile3`` at the die edge.
+
+3. Scan shift
+=============
+
+The table below gives the ``shift`` budgets at the 40 ns shift period. The
+first budgets were 40% of the period for every port. The pulser codes have
+no timed path in shift, because the top holds ``tx_code`` at 0 there, so
+they keep 40%.
+
+.. table:: Budgets in ``shift``
+
+   ================================  =====  ========  =========================  ========
+   ports                             dir    before    worst context (R7)         after
+   ================================  =====  ========  =========================  ========
+   ``adc_data``                      in     16.0 ns   16.621 ns, ``u_tile0``     16.8 ns
+   ``tx_code``                       out    16.0 ns   no timed path              16.0 ns
+   ``pt_in_*``                       in     16.0 ns   16.477 ns, ``u_tile0``     16.6 ns
+   ``pt_out_*``                      out    16.0 ns   16.115 ns, ``u_tile3``     16.3 ns
+   ``seq_*``, ``dly_*``              in     16.0 ns   0.486 ns, ``u_tile0``      0.6 ns
+   ``rst_n``                         in     16.0 ns   19.109 ns, ``u_tile1``     19.3 ns
+   ``sum_*``                         out    16.0 ns   5.665 ns, ``u_tile3``      5.8 ns
+   ``scan_in``, ``scan_en``,         in     16.0 ns   17.917 ns, ``u_tile0``     18.1 ns
+   ``scan_mode``
+   ``scan_out``                      out    16.0 ns   17.172 ns, ``u_tile0``     17.3 ns
+   ================================  =====  ========  =========================  ========
+
+In shift the die ports carry 40% of the period against the die's mean clock
+arrival, so every group that reaches a die port exceeds 40% at the tile by
+the port buffers and wire between them.

@@ -422,7 +422,28 @@ for routing only and at most 30 um wide.
    die                               about 7,240 x 1,800 um (4.0 to 1)
    ================================  =========================================
 
-The outline is recomputed from the measured cell area at the first placement.
+The outline was recomputed from the measured cell area at the first
+placement. The tile's core is 1,792.32 x 1,372.14 um inside a 1,800 x
+1,379.7 um outline, and the die is 7,320 x 1,689.66 um (4.33 to 1).
+
+The areas below were measured at RTL freeze on the routed databases of runs
+R8 and R9 by ``make check-utilization``. Cells are standard cells without
+filler and decap cells. At the top, the four tiles count as macros.
+
+.. table:: Measured areas at RTL freeze
+
+   ==================  ============  ==============  ==============  ===========
+   database            cells (um2)   macros (um2)    core (um2)      utilization
+   ==================  ============  ==============  ==============  ===========
+   tile, placed        241,529       1,055,785       2,459,314       52.75%
+   tile, routed        272,338       1,055,785       2,459,314       54.00%
+   top, routed         231,561       10,032,817      12,368,311      82.99%
+   ==================  ============  ==============  ==============  ===========
+
+The routed tile exceeds the 52% target, because the clock tree, the hold
+delay cells and the scan buffers added about 30,800 um2 after placement. A core of
+2,554,083 um2 would hold the routed tile at 52%, which at the present width
+of 1,792.32 um is 1,425.0 um tall, 53 um taller than now.
 
 In each tile the four 1024x64 SRAMs (784.5 x 336.5 um) sit in the corners.
 The north pair is in R0 with pins facing south, the south pair in MX with
@@ -551,3 +572,12 @@ Every memory is a single-port SRAM of the kit behind a wrapper that ties
 
 SRAM address and data registers have no reset, and SRAM enables are cleared
 synchronously, so that no reset moves a macro input inside its hold window.
+
+13. RTL freeze
+==============
+
+The RTL was frozen at commit 8d0db63, after the first full pass of both
+levels through sign-off and flat timing called for no RTL change. Line and
+branch coverage were then 99.4% and 96.7% at the top and 100% and 95.5% in
+the tile. A later RTL change needs a reason from a report, a review or a
+failing test.

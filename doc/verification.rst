@@ -48,7 +48,10 @@ unknown and checks that every control output is known after each reset and
 that ``pt_out_*`` is known four cycles after ``pt_in_*`` even during reset.
 ``make scan-shift-sim`` traces the 12 scan chains in the netlists of both
 levels, shifts a pattern through them at 25 MHz and holds the pulser outputs
-at 0 throughout.
+at 0 throughout. Both passed on the routed levels of runs R8 and R9. CI runs
+the four-state simulation, and from RTL freeze on also coverage at both
+levels, which stood at 99.4% of lines and 96.7% of branches at the top and
+100% and 95.5% in the tile.
 
 3. Mutants that no port can show
 ================================

@@ -20,13 +20,19 @@ changed before they were committed.
    R2    mbf_tile      3ab1442  placement     +1.408    0.000    -0.414    0         \-     52.75% of 2,459,314 um2
    R3    vryheid_mbf   \-       placement     +1.184    0.000    \-        1,723     \-     83% of the core
    R4    vryheid_mbf   c44e6c5  placement     +1.184    0.000    \-        0         \-     83% of the core
-   R5    mbf_tile      5c457b8  sign-off      +1.222    0.000    +0.047    0         0      54.0%, 19,518 cells
-   R6    vryheid_mbf   \-       routed        +0.957    0.000    +0.051    0         0      7,320 x 1,690 um die
+   R5    mbf_tile      5c457b8  sign-off      +1.222    0.000    +0.263    0         0      54.0%, 19,518 cells
+   R6    vryheid_mbf   b7d7278  sign-off      +0.644    0.000    +0.235    0         0      83.0%, 7,320 x 1,690 um die
+   R7    both, flat    3addfdc  flat timing   +0.644    0.000    +0.235    \-        \-     R5 tile in R6 top
+   R8    mbf_tile      3addfdc  sign-off      +1.121    0.000    +0.278    0         0      54.0%, 19,552 cells
+   R9    vryheid_mbf   3addfdc  sign-off      +0.661    0.000    +0.210    0         0      83.0%, 14,228 cells
+   R10   both, flat    3addfdc  flat timing   +0.661    0.000    +0.226    \-        \-     R8 tile in R9 top
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
-``r02_tile_placement.rst``, ``r03_top_placement.rst`` and
-``r05_tile_route_signoff.rst``. R6 is the first routed top, timed by the
-flow's own extraction (``reports/final.rpt``) and not yet by sign-off; its
-figures are estimates, and its stages are those of the commit that adds
-this row.
+``r02_tile_placement.rst``, ``r03_top_placement.rst``,
+``r05_tile_route_signoff.rst``, ``r06_top_route_signoff.rst``,
+``r07_flat_timing_rebudget.rst``, ``r08_tile_rebudget_signoff.rst`` and
+``r09_top_signoff_flat.rst``, which also covers R10. From R5 on, timing is
+the sign-off run's, with propagated clocks and extracted parasitics. R7 was
+timed with the flat timing script of commit 3addfdc on the outputs of R5
+and R6. The recorded figures of R8 and R9 are in ``signoff.csv``.

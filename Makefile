@@ -12,7 +12,7 @@ export NUM_THREADS
 SIGNOFF      := signoff
 LEVELS       := mbf_tile vryheid_mbf
 
-.PHONY: all ci test cases check-floorplan signoff flat-timing views clean
+.PHONY: all ci test cases check-floorplan signoff flat-timing handoff views clean
 
 all: vryheid_mbf-place
 
@@ -78,3 +78,25 @@ flat-timing:
 		cat build/flat/$$context.txt 2>/dev/null || failed="$$failed $$context"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------------
+
+# Netlists and parasitics are those that the sign-off runs extracted, so both
+# runs must have finished on the current layouts.
+HANDOFF        := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff:
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/mbf_tile $(HANDOFF)/vryheid_mbf
+	cp build/mbf_tile/views/mbf_tile.lef build/mbf_tile/views/mbf_tile_*.lib build/mbf_tile/final.gds \
+		build/signoff/mbf_tile/layout/final.v constraints/mbf_tile/*.sdc $(HANDOFF)/mbf_tile/
+	cp build/vryheid_mbf/final.gds build/signoff/vryheid_mbf/layout/final.v \
+		constraints/vryheid_mbf/*.sdc $(HANDOFF)/vryheid_mbf/
+	for corner in $(HANDOFF_CORNERS); do \
+		cp build/signoff/mbf_tile/parasitics/$$corner.spef $(HANDOFF)/mbf_tile/ || exit 1; \
+		cp build/signoff/vryheid_mbf/parasitics/$$corner.spef $(HANDOFF)/vryheid_mbf/ || exit 1; \
+	done
+	cp doc/budgets.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
+	@ls -R $(HANDOFF)

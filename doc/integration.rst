@@ -73,3 +73,31 @@ a write of 1 to ``CONTROL.SWAP`` makes it active at the next group start, or
 at once while idle. Trims, groups, mask, pulse length, zone delay and tile
 number are copied at each group start. A group that must use new settings
 needs them written before the trigger of its firing 0.
+
+8. Hand-off
+===========
+
+``make handoff`` collects the views below into ``build/handoff`` once both
+levels have passed their sign-off runs. The top's GDS holds the tile's
+layout merged in, so it is the flat GDS of the block. Netlists and SPEF are
+those that the sign-off runs wrote.
+
+.. table:: Hand-off views
+
+   ================  ======================================================
+   level             files
+   ================  ======================================================
+   ``mbf_tile``      LEF abstract, Liberty at slow, typical and fast, GDS,
+                     netlist, SPEF at each corner, ``func.sdc``,
+                     ``shift.sdc``
+   ``vryheid_mbf``   GDS with the tiles merged, netlist, SPEF at each
+                     corner, ``func.sdc``, ``shift.sdc``
+   ================  ======================================================
+
+The constraints count port budgets from the mean clock arrival at the
+registers, through ``at_mean_arrival`` from the sign-off tool's
+``/opt/signoff/sdc.tcl``. A chip flow without that file must replace each
+such delay by one on the clock with the mean latency that the sign-off
+report gives. The tile port budgets and the worst context of each group
+are in ``doc/budgets.rst``, which is handed off with the interface and
+these notes.

@@ -83,6 +83,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
 | `make signoff` | both levels to GDS, the sign-off runs of both, then the scan shift and four-state simulations, flat timing and the own checks |
 | `make flat-timing` | flat timing of both levels in both modes at both corners, with the tile port groups |
 | `make own-checks` | tile utilization, channel widths, clock insertion and spread, and the summed IR drop |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, after both sign-off runs |
 | `make cases` | the test cases from the reference model |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the

@@ -23,6 +23,7 @@ input, it is the latest arrival at the first cell inside the tile. For an
 output, it is the time that the path may take after the last cell inside
 the tile, with the setup uncertainty left out as the tile's own timing
 counts it. Both count from the mean clock arrival at that tile's registers.
+Tile 0 is ``u_tile0``, at the west end.
 
 2. Functional mode
 ==================
@@ -33,18 +34,21 @@ one.
 
 .. table:: Budgets in ``func``
 
-   ================================  =====  ========  =========================  ========
-   ports                             dir    before    worst context (R7)         after
-   ================================  =====  ========  =========================  ========
-   ``adc_data``                      in     4.4 ns    4.521 ns, ``u_tile0``      4.7 ns
-   ``tx_code``                       out    4.4 ns    4.141 ns, ``u_tile3``      4.3 ns
-   ``pt_in_*``                       in     5.4 ns    5.377 ns, ``u_tile0``      5.5 ns
-   ``pt_out_*``                      out    5.4 ns    5.015 ns, ``u_tile3``      5.2 ns
-   ``seq_*``, ``dly_*``              in     1.2 ns    0.486 ns, ``u_tile0``      0.6 ns
-   ``rst_n``                         in     2.0 ns    2.555 ns, ``u_tile1``      2.7 ns
-   ``sum_*``                         out    3.0 ns    5.665 ns, ``u_tile3``      5.8 ns
-   ``scan_*``                        both   40%       no timed path              40%
-   ================================  =====  ========  =========================  ========
+   ====================  =====  ======  ===================  ======  ===================
+   ports                 dir    before  worst context (R7)   after   worst context (R10)
+   ====================  =====  ======  ===================  ======  ===================
+   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3
+   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3
+   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0
+   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3
+   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0
+   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1
+   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3
+   ``scan_*``            both   40%     no timed path        40%     no timed path
+   ====================  =====  ======  ===================  ======  ===================
+
+The last column comes from the flat timing of the rebuilt levels (run R10),
+in which every group of every tile lies within its new budget.
 
 Three first estimates were short. The ADC inputs pass a port buffer and the
 wire from the die pin, which the estimate undercounted. The reset fans out
@@ -67,20 +71,21 @@ they keep 40%.
 
 .. table:: Budgets in ``shift``
 
-   ================================  =====  ========  =========================  ========
-   ports                             dir    before    worst context (R7)         after
-   ================================  =====  ========  =========================  ========
-   ``adc_data``                      in     16.0 ns   16.621 ns, ``u_tile0``     16.8 ns
-   ``tx_code``                       out    16.0 ns   no timed path              16.0 ns
-   ``pt_in_*``                       in     16.0 ns   16.477 ns, ``u_tile0``     16.6 ns
-   ``pt_out_*``                      out    16.0 ns   16.115 ns, ``u_tile3``     16.3 ns
-   ``seq_*``, ``dly_*``              in     16.0 ns   0.486 ns, ``u_tile0``      0.6 ns
-   ``rst_n``                         in     16.0 ns   19.109 ns, ``u_tile1``     19.3 ns
-   ``sum_*``                         out    16.0 ns   5.665 ns, ``u_tile3``      5.8 ns
-   ``scan_in``, ``scan_en``,         in     16.0 ns   17.917 ns, ``u_tile0``     18.1 ns
+   ====================  =====  =======  ===================  =======  ===================
+   ports                 dir    before   worst context (R7)   after    worst context (R10)
+   ====================  =====  =======  ===================  =======  ===================
+   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3
+   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path
+   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0
+   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3
+   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0
+   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1
+   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3
+   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0
+   ``scan_en``,
    ``scan_mode``
-   ``scan_out``                      out    16.0 ns   17.172 ns, ``u_tile0``     17.3 ns
-   ================================  =====  ========  =========================  ========
+   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================
 
 In shift the die ports carry 40% of the period against the die's mean clock
 arrival, so every group that reaches a die port exceeds 40% at the tile by

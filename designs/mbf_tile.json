@@ -21,38 +21,23 @@
     "sync": true
   },
   "bench": {
-    "top": "vryheid_mbf_tb",
+    "top": "mbf_tile_tb",
     "files": [
-      "rtl/lib/mbf_sync.sv",
-      "rtl/lib/mbf_sram_256x32.sv",
-      "rtl/top/mbf_apb_slave.sv",
-      "rtl/top/mbf_output.sv",
-      "rtl/top/mbf_profile.sv",
-      "rtl/top/mbf_registers.sv",
-      "rtl/top/mbf_reset_sync.sv",
-      "rtl/top/mbf_sequencer.sv",
-      "rtl/top/mbf_station.sv",
-      "rtl/top/mbf_strobe_tracker.sv",
-      "rtl/top/vryheid_mbf.sv",
       "tb/mbf_tb_pkg.sv",
-      "tb/mbf_passthrough_monitor.sv",
-      "tb/mbf_pulse_monitor.sv",
-      "tb/vryheid_mbf_tb.sv"
+      "tb/mbf_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
       "+test=delays",
       "+test=fullscale",
-      "+test=apb",
       "+test=resets",
-      "+test=strobes",
-      "+test=trigger"
+      "+test=pulser",
+      "+test=zones"
     ]
   },
   "spec": "doc/specification.rst",

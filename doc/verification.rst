@@ -2,8 +2,11 @@
 Vryheid-MBF verification
 =====================================
 
-1. Testbench
-============
+1. Testbenches
+==============
+
+1.1 Block testbench
+-------------------
 
 The self-checking testbench ``vryheid_mbf_tb`` drives the whole block from
 the cases that ``model/generate_cases.py`` writes into ``tests/cases``. The
@@ -13,11 +16,11 @@ model mirrors, so the cases hold only the scripts and the expected words.
 Every output word is compared bit-exact, every pass-through word is checked
 for exactly four cycles, and an assertion holds ``tx_fire`` and every active
 pulser code to the same edges. The tile is tested where it stands, in all
-four copies.
+four copies. It is the bench of the top's sign-off configuration.
 
 The runs are listed below.
 
-.. table:: Testbench runs
+.. table:: Block testbench runs
 
    ======================  ==============================================================
    run                     contents
@@ -40,6 +43,115 @@ The runs are listed below.
                            triggers in the first cycles after a reset
    ======================  ==============================================================
 
+1.2 Tile testbench
+------------------
+
+The self-checking testbench ``mbf_tile_tb`` drives one ``mbf_tile`` at its
+own ports and is the bench of the tile's sign-off configuration. The same
+generator writes its cases into ``tests/cases/tile``. Each run has a script
+of timed records (sample commands by firing, delay loads, resets, scan mode
+windows, pulser codes and the pass-through traffic) and a list of expected
+tile sums, each with the cycle from which it is held and the number of
+cycles for which it is valid. The generator plays the commands through the
+tile as the specification describes it, keeping the bank words, the pending
+and active delay codes and the effect of every reset, and takes each
+interpolated value and tile sum from the reference model. ADC samples come
+from the same hash generator as in the block testbench.
+
+The testbench checks the outputs below in every cycle from the first edge
+at which the opening reset acts.
+
+.. table:: Tile testbench checks
+
+   ======================  ==============================================================
+   output                  expected value
+   ======================  ==============================================================
+   ``pt_out_*``            ``pt_in_*`` of the cycle before, in every cycle and through
+                           every reset
+   ``tx_code``             ``seq_tx_code`` of the cycle before, and 00 in every cycle in
+                           which ``scan_mode`` is 1
+   ``sum_valid``           1 in the cycles of each expected sum and 0 in all others
+   ``sum_data``            the expected sum in every cycle in which it is valid
+   ======================  ==============================================================
+
+While the tile is in reset, ``tx_code`` may also be 00, because the
+specification gives the tile's code register no reset value. Fields that
+carry no command (``seq_*`` while ``seq_sample`` is 0, ``dly_code`` while
+``dly_load`` is 0, and ``adc_data`` outside a sample) are driven with random
+values, so a tile that reads them in the wrong cycle fails.
+
+The generator and the testbench apply the timing of section 5 of the
+specification and section 2 of the interface. A command is given in
+cycle -2 of its sample's strobe cycle, the sample is held in cycles 0 to 3,
+and the sum is loaded at edge 8 and held in cycles 8 to 11. The tile follows
+its port reset one cycle later. With ``rst_n`` low in cycles c to c+L-1, the
+tile is in reset at edges c+2 to c+L+1, so a command or load in cycles c+1 to
+c+L is ignored, a sum is valid only before edge c+2, and the first command
+accepted after the reset is given in cycle c+L+1. The specification does not
+say whether a bank write that is in flight when the reset acts is done, so
+the cases read such a word again only after a firing 0 has rewritten it.
+
+The runs are listed below. Together they take about 116,000 cycles and
+0.15 s of RTL simulation.
+
+.. table:: Tile testbench runs
+
+   ======================  ==============================================================
+   run                     contents
+   ======================  ==============================================================
+   ``+test=workload``      two full groups back to back at the shortest firing gap,
+                           echo samples, a random delay code at every step and a
+                           pass-through word every four cycles, which give the activity
+                           for power
+   ``+test=delays``        every coarse delay with every fine phase in each element,
+                           every code value from 0 to 255 once, codes alternating
+                           between 0 and 255 at every step, loads in the first and last
+                           cycle of a step and twice in one step
+   ``+test=fullscale``     full-scale samples of both signs with the largest delays
+   ``+test=resets``        ``rst_n`` in each firing and in each cycle of the sample
+                           period with commands going on into it, a command in the first
+                           cycle after each reset, a firing resumed after a reset on the
+                           bank contents it kept, a load in the first cycle after a
+                           reset, two resets close together while sums leave
+   ``+test=pulser``        pulser codes that change in every cycle, ``scan_mode`` for 1
+                           to 40 cycles, codes through a reset
+   ``+test=zones``         zones of 1 and 17 samples, groups abandoned in firings 1 and
+                           3, new strobe phases, a full zone after a long idle time
+   ======================  ==============================================================
+
+The top-level testbench is no longer run in the tile's configuration. The
+tile's coverage and mutants are judged at the tile's own ports, where four
+copies cannot cancel an error, and an extra bench must have the tile as its
+design under test. The top's configuration still runs the block testbench
+with the tile in all four positions, on the RTL and on the netlists.
+
+1.3 Failure on a bad input
+--------------------------
+
+The tile testbench was seen to fail on a bad input. A copy of the cases was
+made in the build folder, the last digit of one expected sum (sum 700 of
+``workload``, line 702) was changed from ``e`` to ``f``, and the bench that
+sign-off had built was run on the copy by hand:
+
+.. code-block:: sh
+
+   signoff run signoff/mbf_tile.toml --only design,bench --out build/tb_tile/signoff
+   mkdir -p build/tb_tile/bad/tests/cases
+   cp -r tests/cases/tile build/tb_tile/bad/tests/cases/
+   sed -i '702s/e$/f/' build/tb_tile/bad/tests/cases/tile/workload.sums.hex
+   cd build/tb_tile/bad && ../signoff/bench/obj/bench +test=workload +period_ns=9.708
+
+The run reported the sum in each of its four cycles and ended in a failure:
+
+.. code-block:: text
+
+   ERROR cycle 15164: sum_data 0761c03f63e6d67f48e, expected 0761c03f63e6d67f48f (sum 700)
+   ...
+   BENCH FAIL: 4 errors in run workload
+
+A run whose cases are missing (``+test=nosuch``) fails with ``no script for
+run 'nosuch'``.
+
 2. Other simulations
 ====================
 
@@ -50,18 +162,24 @@ that ``pt_out_*`` is known four cycles after ``pt_in_*`` even during reset.
 levels, shifts a pattern through them at 25 MHz and holds the pulser outputs
 at 0 throughout. Both passed on the routed levels of runs R8 and R9. CI runs
 the four-state simulation, and from RTL freeze on also coverage at both
-levels, which stood at 99.4% of lines and 96.7% of branches at the top and
-100% and 95.5% in the tile.
+levels. Coverage stood at 99.4% of lines and 96.7% of branches at the top.
+In the tile it was 100% and 95.5% with the block testbench, and is 100% of
+104 lines and 100% of 44 branches with the tile testbench. The tile
+testbench also passed gate simulation on the tile's synthesized and final
+netlists, from three random starts and from all ones.
 
 3. Mutants that no port can show
 ================================
 
-Some mutants survive every run because they change nothing at the block's
-ports. Each was compared with the original design over all runs, output by
-output and edge by edge, and is listed here as a known limit of the
-testbench rather than a missed test.
+3.1 Block
+---------
 
-.. table:: Unobservable mutants
+Some mutants survive every run of the block testbench because they change
+nothing at the block's ports. Each was compared with the original design over
+all runs, output by output and edge by edge, and is listed here as a known
+limit of the testbench rather than a missed test.
+
+.. table:: Mutants that the block's ports cannot show
 
    ==============================================  ===============================================
    mutant                                          why no port shows it
@@ -87,5 +205,68 @@ testbench rather than a missed test.
    a change seen only while ``scan_mode`` is 1     covered by the scan shift simulation only
    ==============================================  ===============================================
 
-A standalone tile testbench would show the three tile-copy mutants at the
-tile's own ports. It is not part of the sign-off runs.
+The tile testbench catches the first three kinds at the tile's own ports
+(section 3.2).
+
+3.2 Tile
+--------
+
+With the tile testbench, the tile's draw of sign-off caught 30 of 30 mutants
+over all modules (at least 26 required) and 16 of 20 in control logic (at
+least 14 required). The four survivors are listed below. Each makes the bank
+read more often or the interpolator load in firings 0 to 2, and no output
+takes the result. The tile sum register loads only for firing 3 samples,
+every firing 3 sample reloads the interpolator before its value is formed,
+and a word below address zero is zeroed after the read.
+
+.. table:: Surviving tile mutants
+
+   ==================================================  ==============================================
+   mutant                                              why no port shows it
+   ==================================================  ==============================================
+   ``decoding`` stuck at 1 in element 1                extra partner and delayed reads and
+   (``mbf_element.sv`` line 58)                        interpolator loads in firings 0 to 2, all
+                                                       reloaded in firing 3 before use
+   ``decoding && !near_addr[ADDR_W]`` stuck at 1 in    the delayed read of slot 3 in every firing and
+   element 0 (line 92)                                 below address zero, whose word is never used
+                                                       in firings 0 to 2 and is zeroed in firing 3
+   ``!near_addr[ADDR_W]`` stuck at 1 in element 1      a delayed read below address zero, whose word
+   (line 94)                                           is zeroed
+   ``bank_read_next`` stuck at 1 in element 1          a read in every slot, which the macro serves
+   (line 83)                                           as a write-through in slot 2, and whose extra
+                                                       words the slot 3 read replaces before use
+   ==================================================  ==============================================
+
+Three further draws (``--seed 1`` to ``--seed 3``) passed both bars and left
+11 survivors of the same kinds. They are reads below address zero, a read in
+the write slot or with the read enable held at 1, a read in the firing 0 slot
+whose word the update ignores, interpolator loads in firings 0 to 2, the
+partner read at every sample, and a stuck bit of the firing index that makes
+firing 1 decode like firing 3 inside the element.
+
+The mutants below were also planted by hand in a copy of the RTL and run
+through all six runs.
+
+.. table:: Tile mutants planted by hand
+
+   ==================================================  ==============================================
+   mutant                                              result
+   ==================================================  ==============================================
+   pass-through bit 52 inverted                        every run fails
+   tile sum hold register inverted while it holds      every run fails
+   fine phase hold register inverted while it holds    every run fails
+   ``sum_valid`` stuck at 1                            every run fails
+   delay codes loaded in every cycle                   every run fails
+   lowest coarse delay bit inverted                    every run fails
+   ``seq_step`` ignored                                every run fails
+   tile reset register removed                         ``resets`` fails
+   reset of the command register removed               ``resets`` fails
+   reset of ``sum_valid`` removed                      ``resets`` fails
+   ``tx_code`` not forced in scan mode                 ``pulser`` fails
+   reset of the pulser code register removed           survives, as the register has no specified
+                                                       reset value
+   reset of the sample or decode phase removed         survives, as the command register's reset
+                                                       clears both within the minimum reset length
+   reset of the bank write enable removed              survives, as a write in flight when the
+                                                       reset acts may be done
+   ==================================================  ==============================================

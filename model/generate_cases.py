@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # generate_cases.py
-# Testbench scripts and expected words for every run
+# Testbench scripts and expected results of the block and the tile
 # =============================================================================
 
 import argparse
@@ -917,6 +917,471 @@ RUNS = {
 
 
 # =============================================================================
+# Tile cases
+# =============================================================================
+
+# Script records of the tile testbench: operation, cycle, then the fields
+TILE_END    = 0x00
+TILE_HEADER = 0x01
+TILE_FIRING = 0x10
+TILE_LOAD   = 0x20
+TILE_RESET  = 0x30
+TILE_SCAN   = 0x31
+TILE_PULSE  = 0x40
+TILE_PASS   = 0x50
+
+PULSE_HOLD   = 0
+PULSE_RANDOM = 1
+
+PASS_EVERY_CYCLE  = 0
+PASS_EVERY_SAMPLE = 1
+
+TILE_RESET_CYCLES = 16
+SUM_EDGE          = 8
+SUM_CYCLES        = 4
+FIRING_GAP        = 12
+STEP_CYCLES       = 4 * model.STEP_SAMPLES
+
+
+def random_pulse_code(rng, idle=0.2):
+    code = 0
+    for element in range(4):
+        if rng.random() >= idle:
+            code |= rng.choice((1, 2)) << (2 * element)
+    return code
+
+
+class TileCase:
+    """One tile testbench run: its script, its expected sums and the tile's state."""
+
+    def __init__(self, name, seed, phases, tile):
+        self.name = name
+        self.seed = seed
+        self.phases = phases
+        self.tile = tile
+        self.rng = random.Random(seed)
+        self.firings = []
+        self.loads = []
+        self.resets = []
+        self.others = []
+        self.group_id = 0
+        self.last_step_command = None
+
+    # ---- inputs ------------------------------------------------------------
+
+    def firing(self, strobe, firing, count, group, mode):
+        """count commands of one firing from address 0, from the strobe cycle of its first
+        sample. Returns the strobe cycle of its last sample."""
+        command = strobe - 2
+        if self.firings:
+            previous = self.firings[-1]
+            assert command > previous[0] + 4 * (previous[2] - 1), (self.name, "firings overlap")
+        self.firings.append((command, firing, count, group, mode))
+        self.last_step_command = command + STEP_CYCLES * ((count - 1) // model.STEP_SAMPLES)
+        return strobe + 4 * (count - 1)
+
+    def load(self, cycle, codes):
+        word = 0
+        for element, code in enumerate(codes):
+            word |= (code & 0xFF) << (8 * element)
+        self.loads.append((cycle, word))
+
+    def reset(self, cycle, length=TILE_RESET_CYCLES):
+        assert length >= TILE_RESET_CYCLES, (self.name, "reset shorter than its minimum")
+        self.resets.append((cycle, length))
+        return cycle + length
+
+    def scan(self, cycle, length):
+        self.others.append([TILE_SCAN, cycle, length])
+
+    def pulse(self, cycle, length, code=None, kind=PULSE_HOLD):
+        if code is None:
+            code = random_pulse_code(self.rng)
+        self.others.append([TILE_PULSE, cycle, kind, code, length])
+
+    def passing(self, cycle, mode):
+        self.others.append([TILE_PASS, cycle, mode])
+
+    # ---- firings and groups ------------------------------------------------
+
+    def step_loads(self, strobe, count, codes, placement):
+        """Loads for the steps of one firing: step 0 before it, step s+1 during step s."""
+        first_command = strobe - 2
+        earliest = first_command - 60
+        if self.last_step_command is not None:
+            earliest = max(earliest, self.last_step_command + 1)
+        edges = self.reset_edges()
+        cycles = [cycle for cycle in range(max(earliest, 0), first_command)
+                  if not any(low <= cycle + 1 <= high for low, high in edges)]
+        if cycles:
+            self.load(self.rng.choice(cycles), codes[0])
+        steps = (count + model.STEP_SAMPLES - 1) // model.STEP_SAMPLES
+        for step in range(1, steps):
+            start = first_command + STEP_CYCLES * (step - 1)
+            style = placement if placement != "mixed" else ("first", "last", "random", "double")[step % 4]
+            if style == "first":
+                offsets = [1]
+            elif style == "last":
+                offsets = [STEP_CYCLES - 1]
+            elif style == "double":
+                offsets = sorted(self.rng.sample(range(1, STEP_CYCLES), 2))
+            else:
+                offsets = [self.rng.randint(1, STEP_CYCLES - 1)]
+            if len(offsets) == 2:
+                self.load(start + offsets[0], [self.rng.getrandbits(8) for _ in range(4)])
+            self.load(start + offsets[-1], codes[step])
+
+    def group(self, strobe, count, mode, codes, gaps=None, placement="random", abandon=None):
+        """Four firings of count samples from address 0, each step loaded during the one
+        before. abandon = (firing, samples) stops the group there, as a strobe error does.
+        Returns the last strobe cycle of the group."""
+        self.group_id += 1
+        last = None
+        for firing in range(4):
+            if firing:
+                gap = gaps[firing - 1] if gaps else FIRING_GAP + self.rng.randrange(4)
+                assert gap >= FIRING_GAP, (self.name, "firings closer than the sequencer allows")
+                strobe = last + gap
+            samples = count
+            if abandon is not None and firing >= abandon[0]:
+                samples = abandon[1] if firing == abandon[0] else 0
+            self.pulse(strobe - self.rng.randint(3, 12), self.rng.randint(0, 255))
+            if samples == 0:
+                last = strobe + 4 * (count - 1)
+                continue
+            self.step_loads(strobe, samples, codes, placement)
+            last = self.firing(strobe, firing, samples, self.group_id, mode)
+            if samples < count:
+                last = strobe + 4 * (count - 1)
+        return last
+
+    # ---- expected sums -----------------------------------------------------
+
+    def reset_edges(self):
+        return [(cycle + 2, cycle + length + 1) for cycle, length in self.resets]
+
+    def simulate(self):
+        """Runs the tile as the specification describes it, command by command."""
+        edges = self.reset_edges()
+
+        def in_reset(edge):
+            return any(low <= edge <= high for low, high in edges)
+
+        def first_reset_edge(low, high):
+            hits = [max(a, low) for a, b in edges if a <= high and b >= low]
+            return min(hits) if hits else None
+
+        events = []
+        for command, firing, count, group, mode in self.firings:
+            for t in range(count):
+                events.append((command + 4 * t, 1, (firing, t, group, mode)))
+        for cycle, word in self.loads:
+            events.append((cycle, 0, word))
+        events.sort(key=lambda event: (event[0], event[1]))
+        step_cycles = {cycle for cycle, kind, data in events if kind == 1 and data[1] % 16 == 0}
+        for cycle, word in self.loads:
+            assert cycle not in step_cycles, (self.name, "load in the cycle of a step command", cycle)
+
+        # The testbench drives the samples of the later firing where two overlap,
+        # which is allowed only for commands that the reset discards.
+        for before, after in zip(self.firings, self.firings[1:]):
+            for index in range(before[2]):
+                command = before[0] + 4 * index
+                if command + 5 >= after[0] + 2:
+                    assert in_reset(command + 1), (self.name, "samples of two firings meet", command)
+
+        bank = {}
+        pending = None
+        active = None
+        previous = None
+        last_cycle = -1
+        sums = []
+        zero = (0,) * model.CHANNELS
+
+        def read(element, address):
+            return zero if address < 0 else bank.get((element, address))
+
+        for cycle, kind, data in events:
+            if first_reset_edge(last_cycle + 2, cycle + 1) is not None:
+                pending = active = previous = None
+            last_cycle = cycle
+            if in_reset(cycle + 1):
+                continue
+            if kind == 0:
+                pending = [(data >> (8 * element)) & 0xFF for element in range(4)]
+                continue
+
+            firing, t, group, mode = data
+            strobe = cycle + 2
+            cut = first_reset_edge(strobe, strobe + SUM_EDGE + SUM_CYCLES - 1)
+            step = t % model.STEP_SAMPLES == 0
+            if step:
+                active = pending
+
+            for element in range(4):
+                value = model.sample(self.seed, mode, group, firing, 4 * self.tile + element, t)
+                if firing == 0:
+                    old = zero
+                else:
+                    old = bank.get((element, t))
+                new = None
+                if old is not None:
+                    new = tuple(old[k] + model.H4[firing][k] * value for k in range(model.CHANNELS))
+                    assert all(-8192 <= x <= 8190 for x in new), (self.name, "partial sum", new)
+                bank[(element, t)] = None if cut is not None and cut <= strobe + 3 else new
+
+            if firing == 3:
+                if not step:
+                    assert previous == (cycle - 4, 3, t - 1), (self.name, "no partner for", t, cycle)
+                window = SUM_CYCLES if cut is None else max(0, cut - strobe - SUM_EDGE)
+                if window:
+                    assert active is not None, (self.name, "no delay codes loaded before", cycle)
+                    values = []
+                    for element in range(4):
+                        code = active[element]
+                        coarse = code >> 5
+                        near = read(element, t - coarse)
+                        far = read(element, t - coarse - 1)
+                        assert near is not None and far is not None, (self.name, "unknown bank word", t)
+                        values.append(model.element_value(near, far, code, self.phases))
+                    sums.append((strobe + SUM_EDGE, window, model.tile_sum(values, self.phases)))
+            previous = (cycle, firing, t)
+
+        for before, after in zip(sums, sums[1:]):
+            assert before[0] + before[1] <= after[0], (self.name, "sums overlap")
+        return sums
+
+    # ---- output ------------------------------------------------------------
+
+    def finish(self, directory):
+        assert self.resets and self.resets[0][0] == 0, (self.name, "the run must open with a reset")
+        sums = self.simulate()
+        records = [[TILE_RESET, cycle, length] for cycle, length in self.resets]
+        records += [list(record) for record in self.others]
+        records += [[TILE_LOAD, cycle, word] for cycle, word in self.loads]
+        records += [[TILE_FIRING] + list(firing) for firing in self.firings]
+        records.sort(key=lambda record: record[1])
+        end = max([record[1] for record in records]
+                  + [command + 4 * count + 16 for command, _, count, _, _ in self.firings]
+                  + [cycle + length + 8 for cycle, length in self.resets]
+                  + [cycle + window for cycle, window, _ in sums]) + 8
+        records.append([TILE_END, end])
+
+        bits = self.phases.bit_length() - 1
+        lane = 16 + bits
+        header = [TILE_HEADER, self.phases, self.seed, end + 1000, len(records) + 1, len(sums),
+                  self.tile, 2]
+        lines = [f"// Generated by {COMMAND}; run 'tile/{self.name}', "
+                 f"FINE_PHASES {self.phases}; do not edit"]
+        words = []
+        for fields in [header] + records:
+            fields = list(fields) + [0] * (8 - len(fields))
+            words.append("".join(f"{value & model.WORD_MASK:08x}" for value in fields))
+        (directory / f"{self.name}.script.hex").write_text("\n".join(lines + words) + "\n")
+        rows = []
+        for cycle, window, values in sums or [(0, 0, zero_sum())]:
+            data = 0
+            for k, value in enumerate(values):
+                data |= (value & ((1 << lane) - 1)) << (lane * k)
+            rows.append(f"{cycle:08x}{window:08x}{data:024x}")
+        (directory / f"{self.name}.sums.hex").write_text("\n".join(lines + rows) + "\n")
+        return len(records) + 1, len(sums), end
+
+
+def zero_sum():
+    return (0,) * model.CHANNELS
+
+
+def random_codes(rng, steps=model.STEPS):
+    return [[rng.getrandbits(8) for _ in range(4)] for _ in range(steps)]
+
+
+def combination_codes(rng, phases, offset):
+    """Every coarse delay with every fine phase for each element, low bits random."""
+    unit = 32 // phases
+    combinations = 8 * phases
+    codes = []
+    for step in range(model.STEPS):
+        row = []
+        for element in range(4):
+            coarse, fine = divmod((step * 37 + 11 * element + offset) % combinations, phases)
+            row.append(32 * coarse + unit * fine + rng.randrange(unit))
+        codes.append(row)
+    return codes
+
+
+# =============================================================================
+# Tile runs
+# =============================================================================
+
+def tile_workload(phases):
+    case = TileCase("workload", 0x71E1, phases, tile=1)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_SAMPLE)
+    last = case.group(40, model.ZONE_SAMPLES, model.MODE_ECHO, random_codes(rng))
+    case.group(last + FIRING_GAP, model.ZONE_SAMPLES, model.MODE_ECHO, random_codes(rng),
+               gaps=(FIRING_GAP, FIRING_GAP, FIRING_GAP))
+    return case
+
+
+def tile_delays(phases):
+    case = TileCase("delays", 0xDE1A, phases, tile=2)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_CYCLE)
+
+    # every coarse delay with every fine phase, loads at both ends of a step
+    last = case.group(41, model.ZONE_SAMPLES, model.MODE_UNIFORM,
+                      combination_codes(rng, phases, 0), placement="mixed")
+
+    # every code value once, in steps of random order
+    values = list(range(256))
+    rng.shuffle(values)
+    codes = [values[4 * step:4 * step + 4] for step in range(model.STEPS)]
+    last = case.group(last + 13, model.ZONE_SAMPLES, model.MODE_UNIFORM, codes, placement="double")
+
+    # largest delays against zero delay, alternating every step
+    codes = [[(255, 0)[(step + element) % 2] for element in range(4)] for step in range(8)]
+    case.group(last + 14, 128, model.MODE_UNIFORM, codes, placement="last")
+    return case
+
+
+def tile_fullscale(phases):
+    case = TileCase("fullscale", 0xF055, phases, tile=3)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_CYCLE)
+    codes = [[rng.choice((rng.getrandbits(8), 0xFF, 0xE0 | rng.getrandbits(5))) for _ in range(4)]
+             for _ in range(model.STEPS)]
+    case.group(39, model.ZONE_SAMPLES, model.MODE_FULLSCALE, codes)
+    return case
+
+
+def tile_resets(phases):
+    case = TileCase("resets", 0x2E5E, phases, tile=0)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_CYCLE)
+    count = 48
+
+    # rst_n in each firing and in each cycle of the sample period; the next group's
+    # first command comes in the first cycle after the tile leaves reset
+    strobe = 42
+    for number in range(16):
+        firing = number % 4
+        phase = number // 4
+        codes = random_codes(rng, 3)
+        gaps = [FIRING_GAP + rng.randrange(4) for _ in range(3)]
+        first_strobes = [strobe]
+        for gap in gaps:
+            first_strobes.append(first_strobes[-1] + 4 * (count - 1) + gap)
+        hit = first_strobes[firing]
+        low = hit - 2 + 4 * rng.randint(2, count - 8) + phase
+        length = TILE_RESET_CYCLES + (number % 3 == 2)
+        high = case.reset(low, length)
+
+        # commands go on into the reset and stop in the last cycle that it discards
+        samples = (high - (hit - 2)) // 4 + 1
+        case.group(strobe, count, model.MODE_UNIFORM, codes, gaps=gaps,
+                   abandon=(firing, min(samples, count)))
+        case.pulse(low - rng.randint(0, 6), rng.randint(4, 40))
+        strobe = high + 1 + 2
+
+    # bank contents survive a reset: commands during it are ignored, firing 2
+    # resumes in the first cycle after it, and firing 3 decodes what was kept
+    case.group_id += 1
+    group = case.group_id
+    codes = random_codes(rng, 4)
+    last = case.firing(strobe, 0, 64, group, model.MODE_UNIFORM)
+    last = case.firing(last + 13, 1, 64, group, model.MODE_UNIFORM)
+    low = last + 14
+    case.reset(low, TILE_RESET_CYCLES)
+    last = case.firing(low + 1 + 2, 2, 64, group, model.MODE_UNIFORM)
+    case.step_loads(last + 13, 64, codes, "random")
+    last = case.firing(last + 13, 3, 64, group, model.MODE_UNIFORM)
+
+    # a load in the first cycle after a reset, then firing 3
+    case.group_id += 1
+    group = case.group_id
+    last = case.firing(last + 12, 0, 32, group, model.MODE_UNIFORM)
+    last = case.firing(last + 15, 1, 32, group, model.MODE_UNIFORM)
+    last = case.firing(last + 12, 2, 32, group, model.MODE_UNIFORM)
+    high = case.reset(last + 2, TILE_RESET_CYCLES + 5)
+    codes = random_codes(rng, 2)
+    case.load(high + 1, codes[0])
+    case.load(high + 2 + 40, codes[1])
+    last = case.firing(high + 2 + 2, 3, 32, group, model.MODE_UNIFORM)
+
+    # two resets close together, in firing 3 while sums leave
+    last = case.group(last + 12, count, model.MODE_ECHO, random_codes(rng, 3),
+                      abandon=(3, 20))
+    first = case.reset(last + 6)
+    case.reset(first + 3, 30)
+    return case
+
+
+def tile_pulser(phases):
+    case = TileCase("pulser", 0x9D15, phases, tile=1)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_CYCLE)
+
+    # codes that change every cycle, scan mode on and off while idle
+    case.pulse(22, 400, kind=PULSE_RANDOM)
+    cycle = 60
+    for length in (1, 2, 3, 5, 8, 40):
+        case.scan(cycle, length)
+        cycle += length + rng.randint(1, 9)
+
+    # a short group with pulses, then scan mode between firings
+    last = case.group(cycle + 20, 32, model.MODE_UNIFORM, random_codes(rng, 2))
+    case.pulse(last + 20, 60, kind=PULSE_RANDOM)
+    case.scan(last + 30, 12)
+
+    # rst_n while the codes change
+    case.reset(last + 50, TILE_RESET_CYCLES)
+    case.pulse(last + 100, 60, kind=PULSE_RANDOM)
+    case.scan(last + 140, 7)
+    last = case.group(last + 200, 16, model.MODE_ECHO, random_codes(rng, 1))
+    return case
+
+
+def tile_zones(phases):
+    case = TileCase("zones", 0x2013, phases, tile=2)
+    rng = case.rng
+    case.reset(0, 20)
+    case.passing(24, PASS_EVERY_SAMPLE)
+
+    # shortest zone, then one that ends one sample into a step
+    last = case.group(43, 1, model.MODE_UNIFORM, random_codes(rng, 1))
+    last = case.group(last + 12, 17, model.MODE_UNIFORM, random_codes(rng, 2))
+
+    # a group abandoned in firing 1, its later firings silent
+    last = case.group(last + 21, 64, model.MODE_UNIFORM, random_codes(rng, 4), abandon=(1, 29))
+
+    # a group abandoned in firing 3, and a new strobe phase after it
+    last = case.group(last + 13, 96, model.MODE_ECHO, random_codes(rng, 6), abandon=(3, 70))
+    last = case.group(last + 38, 96, model.MODE_UNIFORM, random_codes(rng, 6),
+                      gaps=(FIRING_GAP + 1, FIRING_GAP + 2, FIRING_GAP + 3))
+
+    # the deepest addresses of a full zone after a long idle time
+    case.group(last + 301, model.ZONE_SAMPLES, model.MODE_UNIFORM, random_codes(rng),
+               gaps=(FIRING_GAP, 40, FIRING_GAP + 1))
+    return case
+
+
+TILE_RUNS = {
+    "workload":  tile_workload,
+    "delays":    tile_delays,
+    "fullscale": tile_fullscale,
+    "resets":    tile_resets,
+    "pulser":    tile_pulser,
+    "zones":     tile_zones,
+}
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -924,15 +1389,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=str(model.ROOT / "tests" / "cases"))
     parser.add_argument("--fine-phases", type=int, default=None)
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", default=list(RUNS) + [f"tile/{name}" for name in TILE_RUNS])
     arguments = parser.parse_args()
     phases = arguments.fine_phases or model.fine_phases()
     directory = Path(arguments.out)
-    directory.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs:
-        case = RUNS[name](phases)
-        records, words, cycles = case.finish(directory)
-        print(f"{name:10s} {records:6d} records {words:6d} words  about {cycles:7d} cycles")
+        if name.startswith("tile/"):
+            case = TILE_RUNS[name[5:]](phases)
+            (directory / "tile").mkdir(parents=True, exist_ok=True)
+            records, words, cycles = case.finish(directory / "tile")
+        else:
+            case = RUNS[name](phases)
+            directory.mkdir(parents=True, exist_ok=True)
+            records, words, cycles = case.finish(directory)
+        print(f"{name:15s} {records:6d} records {words:6d} words  about {cycles:7d} cycles")
 
 
 if __name__ == "__main__":

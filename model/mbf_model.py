@@ -127,6 +127,25 @@ def parity(data, tile):
     return (bin(data).count("1") + bin(tile).count("1")) & 1
 
 
+def element_value(near, far, code, phases):
+    """yP of one element in each channel, from x[t-d] and x[t-d-1]."""
+    bits = phases.bit_length() - 1
+    fine = split_code(code, phases)[1]
+    values = tuple(near[k] * phases + (far[k] - near[k]) * fine for k in range(CHANNELS))
+    for value in values:
+        assert -(1 << (13 + bits)) <= value < (1 << (13 + bits))
+    return values
+
+
+def tile_sum(values, phases):
+    """Sum of four element values in each channel, as on sum_data."""
+    bits = phases.bit_length() - 1
+    sums = tuple(sum(value[k] for value in values) for k in range(CHANNELS))
+    for value in sums:
+        assert -(1 << (15 + bits)) <= value < (1 << (15 + bits))
+    return sums
+
+
 def group_words(seed, mode, group, codes, phases):
     """The 1,024 words of firing 3, as (data, zero_delay) pairs."""
     bits = phases.bit_length() - 1
@@ -137,18 +156,14 @@ def group_words(seed, mode, group, codes, phases):
         row = codes[t // STEP_SAMPLES]
         block = [0] * CHANNELS
         for tile in range(4):
-            tile_sum = [0] * CHANNELS
+            values = []
             for element in range(4 * tile, 4 * tile + 4):
-                coarse, fine = split_code(row[element], phases)
+                coarse = split_code(row[element], phases)[0]
                 near = zones[element][t - coarse] if t - coarse >= 0 else zero
                 far = zones[element][t - coarse - 1] if t - coarse - 1 >= 0 else zero
-                for k in range(CHANNELS):
-                    value = near[k] * phases + (far[k] - near[k]) * fine
-                    assert -(1 << (13 + bits)) <= value < (1 << (13 + bits))
-                    tile_sum[k] += value
-            for k in range(CHANNELS):
-                assert -(1 << (15 + bits)) <= tile_sum[k] < (1 << (15 + bits))
-                block[k] += tile_sum[k]
+                values.append(element_value(near, far, row[element], phases))
+            for k, value in enumerate(tile_sum(values, phases)):
+                block[k] += value
         data = 0
         for k in range(CHANNELS):
             assert -(1 << (17 + bits)) <= block[k] < (1 << (17 + bits))

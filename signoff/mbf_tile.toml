@@ -16,11 +16,6 @@ gds   = "build/mbf_tile/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# Profile banks of the top, needed only by the testbench in which the tile
-# is tested where it stands
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -23,3 +23,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: the routed tile (272,338 um2 of cells, 1,055,785 um2 of SRAMs)
+# at 52% utilization needs a 2,554,083 um2 core, 1,792.32 x 1,425.06 um in a 1,800 x 1,432.62 um outline.
+# The bound leaves three rows for growth.
+[[goal]]
+figure = "die_area_um2"
+max = 2600000

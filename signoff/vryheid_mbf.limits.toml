@@ -96,3 +96,9 @@ max = 4
 [[goal]]
 figure = "bench_min_passthrough_cycles_min"    # shortest pass-through latency in a run
 min = 4
+
+# Outline at RTL freeze: four tiles at 52% utilization in a row, with the north strip and margin
+# rows of the routed top, give a 7,320 x 1,742.58 um die (4.2 to 1). The bound leaves three tile rows for growth.
+[[goal]]
+figure = "die_area_um2"
+max = 12840000

@@ -13,6 +13,7 @@ proc setting {name default} {
 set tile_place [setting CHECK_TILE_PLACE build/mbf_tile/place.odb]
 set tile_final [setting CHECK_TILE_FINAL build/mbf_tile/final.odb]
 set top_final  [setting CHECK_TOP_FINAL  build/vryheid_mbf/final.odb]
+set floor      51.0
 set limit      52.0
 set failures   {}
 
@@ -115,9 +116,14 @@ if {abs($sum - $design) > 1e-4 * $design} {
 }
 
 set util [dict get $routed util]
-puts [format "routed tile %.2f%%, limit %.1f%%" $util $limit]
+puts [format "routed tile %.2f%%, band %.1f%% to %.1f%%" $util $floor $limit]
 if {$util > $limit} {
   lappend failures [format "routed tile at %.2f%%, above %.1f%%" $util $limit]
+}
+
+# Below the band the outline gives area away.
+if {$util < $floor} {
+  lappend failures [format "routed tile at %.2f%%, below %.1f%%" $util $floor]
 }
 
 if {[llength $failures]} {

@@ -28,6 +28,7 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set cell_area  0.0
 set macro_area 0.0
 set scan_area  0.0
+set registers  0
 set banks      {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
     # size of its scan twin.
     set twin [$db findMaster sg13g2_s[string range [$master getName] 7 end]]
     if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+        incr registers
         set wider     [ord::dbu_to_microns [expr {[$twin getWidth] - [$master getWidth]}]]
         set scan_area [expr {$scan_area + $wider * [ord::dbu_to_microns [$master getHeight]]}]
     }
@@ -55,6 +57,15 @@ foreach inst [$block getInsts] {
 set site_width   0.48
 set row_height   3.78
 set utilization  0.52
+
+# Growth after synthesis by class of cell, from the routed tile of run R8
+# with the clock tree of sg13g2_buf_8 and sg13g2_buf_4 stages. The core is
+# sized for the routed tile, so ties and placement buffers, the clock tree,
+# hold delay cells and the repair after the tree are all counted here.
+set place_growth   0.095  ;# ties and placement buffers, of the synthesized cells
+set repair_growth  0.0145 ;# repair and antenna cells after the tree, likewise
+set clock_per_sink 4.42   ;# clock tree um2 a register
+set hold_per_bank  2975.0 ;# hold delay cells um2 a bank SRAM
 
 # The gap between the west and east SRAM pairs is the only vertical corridor,
 # so it is sized to hold every north pin at three Metal4 tracks, one pitch
@@ -70,12 +81,17 @@ foreach bterm [$block getBTerms] {
 set gap_width  [expr {($north_pins + 1) * $pin_pitch + 2 * $side_keepout}]
 set core_width [expr {ceil((2 * $sram_width + $gap_width) / $site_width) * $site_width}]
 
-set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set routed_area [expr {$cell_area * (1.0 + $place_growth + $repair_growth) + $scan_area \
+    + $registers * $clock_per_sink + [llength $banks] * $hold_per_bank}]
+set core_area   [expr {($routed_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set band_height [expr {$core_height - 2 * $sram_height}]
 
 puts [format "Tile cells      %10.0f um2 (scan twins add %.0f um2)" $cell_area $scan_area]
+puts [format "Routed estimate %10.0f um2 for %d registers" $routed_area $registers]
 puts [format "Tile macros     %10.0f um2" $macro_area]
+puts [format "Estimated use   %.2f%% routed" \
+    [expr {100.0 * ($routed_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Tile core       %.2f x %.2f um, band %.2f um, gap %.2f um" \
     $core_width $core_height $band_height [expr {$core_width - 2 * $sram_width}]]
 

@@ -31,12 +31,37 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -format slack_only -digits 3 >> $report
 }
 
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs allow 0.595 ns of slew at the slow corner. A placement
+# buffer that lies far from its pin read below that on the global route and
+# reached 0.647 ns at sign-off, where the capacitance is scaled by 1.12. A
+# buffer that drives an SRAM input above 85% of the limit on the trial
+# route's wires is therefore upsized to sg13g2_buf_4.
+set upsized 0
+foreach inst [get_cells -hierarchical *u_macro] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin slew_max] < 0.85 * 0.5952} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set cell   [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_buf_[12]$} [get_property $cell ref_name]]} {
+            puts "Slew left       [get_full_name $pin], driven by [get_property $cell ref_name]"
+            continue
+        }
+        replace_cell $cell sg13g2_buf_4
+        incr upsized
+    }
+}
+puts "SRAM drivers    $upsized upsized"
+
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
-
-remove_fillers
-global_route -start_incremental
 
 # repair_timing replaces the extracted wires by its own estimate after its
 # first change, so the cells go in by hand. Each pass puts one delay cell in

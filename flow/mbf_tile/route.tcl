@@ -27,11 +27,12 @@ detailed_route -output_drc $report_drc \
 # before the tile is routed again. The diodes are placed legally by the
 # repair itself. A detailed_placement here would leave the router some
 # 55,000 markers to clear, although it moves no cell. Each new route can
-# break the ratio on a net or two that met it before, so up to five rounds
-# are allowed.
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+# break the ratio on a net or two that met it before, so up to eight rounds
+# are allowed. A net that is still over the ratio after two rounds had its
+# diode routed around, so later rounds repair with a wider margin.
+for {set round 1} {$round <= 8 && [check_antennas]} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {$round <= 2 ? 20 : 50}]
     check_placement
     filler_placement $fill_cells
     global_connect

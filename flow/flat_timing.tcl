@@ -85,30 +85,8 @@ if {$uncertainty eq ""} {
   error "flat timing: no setup uncertainty in $tile_sdc"
 }
 
-# group  direction  budget  pin patterns
-if {$mode eq "func"} {
-  set groups {
-    adc     in   adc     {adc_data*}
-    tx      out  tx      {tx_code*}
-    pt_in   in   pt_in   {pt_in_*}
-    pt_out  out  pt_out  {pt_out_*}
-    north   in   north   {seq_* dly_*}
-    reset   in   reset   {rst_n}
-    sum     out  sum     {sum_*}
-  }
-} else {
-  set groups {
-    adc      in   adc      {adc_data*}
-    tx       out  tx       {tx_code*}
-    pt_in    in   pt_in    {pt_in_*}
-    pt_out   out  pt_out   {pt_out_*}
-    north    in   north    {seq_* dly_*}
-    reset    in   reset    {rst_n}
-    sum      out  sum      {sum_*}
-    scan_in  in   scan_in  {scan_in*}
-    scan_out out  scan_out {scan_out*}
-  }
-}
+source flow/tile_groups.tcl
+set groups [tile_port_groups $mode]
 
 set period [expr {[[sta::find_clock clk] period] * 1e9}]
 set latencies [clock_arrival::latencies]
@@ -248,6 +226,43 @@ if {$setup < 0 || $hold < 0} {
 }
 
 close $out
+
+# ----------------------------------------------------------------------------
+# The same groups against the models' die port reference
+# ----------------------------------------------------------------------------
+
+# Through the tile's models the die ports count from a register that the top
+# can see, near the mean of the top's own registers; here they count from
+# one near the mean of all registers. For the comparison with the models the
+# constraints are read again with the models' reference pins.
+set model_report build/flat/model_${mode}_${role}.txt
+if {![file exists $model_report]} {
+  error "flat timing: missing $model_report, the models' table"
+}
+set sdc_text [read [set file [open constraints/vryheid_mbf/$mode.sdc]]]
+close $file
+set references 0
+foreach line [split [read [set file [open $model_report]]] \n] {
+  if {[regexp {^reference (\w+) (\S+)$} $line -> clock pin]} {
+    set sdc_text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $sdc_text]
+    incr references
+  }
+}
+close $file
+if {$references == 0 || [string first at_mean_arrival [string map {"source /opt/signoff/sdc.tcl" ""} $sdc_text]] >= 0} {
+  error "flat timing: the models' reference pins do not replace every mean arrival"
+}
+set file [open build/flat/${mode}_${role}_reference.sdc w]
+puts $file $sdc_text
+close $file
+read_sdc build/flat/${mode}_${role}_reference.sdc
+
+set out [open build/flat/flatref_${mode}_${role}.txt w]
+puts $out "flat $mode $role, die ports against the models' reference pins"
+puts $out ""
+write_group_slacks $mode $out
+close $out
+
 puts [exec cat $report]
 if {$misses > 0} {
   puts "flat timing: $misses misses"

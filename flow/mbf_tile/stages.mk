@@ -68,7 +68,12 @@ $(eval $(call tile_stage,place,$(TILE_BUILD)/pdn.odb))
 # place the top without routing the tile.
 TILE_VIEW_STAGE ?= final
 
-$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb FORCE
+# Views of the routed tile are written from its sign-off run's parasitics,
+# so that run must have finished on the current layout.
+TILE_SIGNOFF_SPEF := $(addprefix build/signoff/mbf_tile/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+TILE_VIEW_INPUTS  := $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(if $(filter final,$(TILE_VIEW_STAGE)),$(TILE_SIGNOFF_SPEF))
+
+$(TILE_BUILD)/views.sha: $(TILE_FLOW)/views.tcl $(TILE_KIT) $(TILE_SDC) $(TILE_VIEW_INPUTS) FORCE
 	$(hash_inputs)
 
 # Each corner is written in a session of its own, because with several

@@ -38,14 +38,14 @@ own-checks:
 # Tile utilization
 # ============================================================================
 
-# Fail once: the routed tile at 54% fails today. A copy of it whose core is
-# cut to 90% of its height must fail whatever the tile holds.
+# Fail once: a copy of the routed tile whose core is cut to 90% of its height
+# must fail above the band, and one whose core is 10% taller (dy * 11 / 10)
+# must fail below it.
 #   printf '%s\n' 'read_db build/mbf_tile/final.odb' 'set block [ord::get_db_block]' \
 #     'set core [$block getCoreArea]' \
 #     '$block setCoreArea [odb::Rect x [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [$core dy] * 9 / 10}]]' \
 #     'write_db build/checks/core_cut.odb' | openroad -no_init -no_splash -exit
 #   make check-utilization CHECK_TILE_FINAL=build/checks/core_cut.odb
-# The same copy with the core 10% taller instead (dy * 11 / 10) passes.
 
 check-utilization:
 	@$(call run_check,utilization,CHECK_TILE_PLACE=$(CHECK_TILE_PLACE) CHECK_TILE_FINAL=$(CHECK_TILE_FINAL) \
@@ -83,6 +83,11 @@ check-channels:
 #     > build/checks/slow_leaf/parasitics/slow_1p08V_125C.spef
 #   make check-clock-tree TILE_OUT=build/checks/slow_leaf
 # The fast corner of that run fails too, because the folder has no fast SPEF.
+# In the same way, a top folder whose slow SPEF has the leaf clock net of
+# fire_south_q raised 1000 times (clknet_leaf_187_clk in run R9) must fail the
+# south pair's offset and the top's own spread, and one with the leaf of
+# u_sequencer/cmd_addr[6] raised (clknet_leaf_23_clk) the north strip spread.
+#   make check-clock-tree-slow TOP_OUT=build/checks/south_leaf
 
 # Both corners run even when the first fails.
 check-clock-tree:

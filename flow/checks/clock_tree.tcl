@@ -24,12 +24,14 @@ switch $role {
   slow {
     set cell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
-    set limits {die_insertion 3.0 tile_insertion 1.5 tile_spread 0.25 tile_means 0.15 pclk_spread 0.25}
+    set limits {die_insertion 3.0 tile_insertion 1.5 tile_spread 0.25 tile_means 0.15 pclk_spread 0.25
+                strip_spread 0.35 south_offset 0.25 top_spread 0.60}
   }
   fast {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
-    set limits {die_insertion - tile_insertion - tile_spread 0.25 tile_means 0.15 pclk_spread 0.25}
+    set limits {die_insertion - tile_insertion - tile_spread 0.25 tile_means 0.15 pclk_spread 0.25
+                strip_spread 0.35 south_offset 0.25 top_spread 0.60}
   }
   default {
     fail "CLOCK_CORNER is '$role', not slow or fast"
@@ -121,13 +123,21 @@ dict for {pin corners} [dict get $latencies clk] {
     dict lappend tile_pins $tile $pin
   } else {
     add top $pin $value
+
+    # The strobe register and the last tx_fire stage sit in the south margin
+    # row, the rest of the top's registers in the north strip.
+    if {[regexp {^(strobe_q|fire_south_q)\$} [get_full_name $pin]]} {
+      add south $pin $value
+    } else {
+      add strip $pin $value
+    }
   }
 }
 dict for {pin corners} [dict get $latencies pclk] {
   add pclk $pin [latency_ns $pin $corners]
 }
 
-foreach group {die u_tile0 u_tile1 u_tile2 u_tile3 top pclk} {
+foreach group {die u_tile0 u_tile1 u_tile2 u_tile3 top strip south pclk} {
   if {![dict exists $times $group]} {
     fail "no registers in group $group"
   }
@@ -210,7 +220,7 @@ set lines {}
 lappend lines "Clock tree at the $role corner ($cell_corner), func mode, flat"
 lappend lines ""
 lappend lines [format "%-9s %9s %6s %9s %9s %9s %9s" group registers SRAMs "mean ns" "min ns" "max ns" "spread ns"]
-foreach group {die u_tile0 u_tile1 u_tile2 u_tile3 top pclk} {
+foreach group {die u_tile0 u_tile1 u_tile2 u_tile3 top strip south pclk} {
   set values [dict get $times $group]
   lappend lines [format "%-9s %9d %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $values] [dict get $srams $group] \
     [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
@@ -235,7 +245,9 @@ lappend lines ""
 
 set tile_means [lmap tile {0 1 2 3} {mean [dict get $times u_tile$tile]}]
 lappend figures "spread of tile means" [spread $tile_means] tile_means
-lappend figures "top own clk spread" [spread [dict get $times top]] -
+lappend figures "top own clk spread" [spread [dict get $times top]] top_spread
+lappend figures "north strip spread" [spread [dict get $times strip]] strip_spread
+lappend figures "south pair to tiles" [expr {abs([mean [dict get $times south]] - [mean $tile_means])}] south_offset
 lappend figures "pclk spread" [spread [dict get $times pclk]] pclk_spread
 
 set failures {}

@@ -263,7 +263,12 @@ proc tile_arrival {corner} {
 # that delay grows more from the fast corner to the slow one than the top's
 # tree does. Delay buffers go in front of the root of the earlier tree until
 # the offset between the tiles' registers and the top's, averaged over both
-# corners, changes sign.
+# corners, crosses its target.
+#
+# The tile port budgets were set from flat timing of run R9, where the
+# tiles' registers came out 0.30 ns after the top's at the slow corner and
+# 0.10 ns at the fast one. The station commands into the tiles (0.6 ns)
+# need that lead, so the tree keeps a mean offset of 0.20 ns.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -272,6 +277,7 @@ set_propagated_clock [all_clocks]
 join_fences
 detailed_placement
 
+set target 0.20
 set delays 0
 set first  ""
 while {1} {
@@ -280,7 +286,7 @@ while {1} {
   set top_fast [mean_clock_arrival clk fast]
   set slow     [expr {[tile_arrival slow] - $top_slow}]
   set fast     [expr {[tile_arrival fast] - $top_fast}]
-  set offset   [expr {($slow + $fast) / 2.0}]
+  set offset   [expr {($slow + $fast) / 2.0 - $target}]
   puts [format "cts: tiles' registers %+.3f ns from the top's at the slow corner, %+.3f ns at the fast" $slow $fast]
   if {$first eq ""} {
     set first $offset

@@ -33,5 +33,13 @@ if {![info exists stage_input]} {
 read_sdc constraints/vryheid_mbf/func.sdc
 apply_kit_settings
 
+# The platform's clock wire estimate of 2.49 ohm/um put the top's registers
+# 0.36 ns late on average and the stations up to 0.7 ns late against the
+# extracted tree of run R9, which runs mostly on Metal3 and Metal5. The tree
+# was then balanced and hold-repaired against clock arrivals that routing
+# never gave. At 0.5 ohm/um the estimate read the registers' mean arrival
+# within 7 ps of extraction at the slow corner and 6 ps at the fast one.
+set_wire_rc -clock -resistance 0.5e-3 -capacitance 1.73e-4
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -51,12 +51,62 @@ ci: test fourstate-sim early check-floorplan
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean build, then the project's own runs
 # ----------------------------------------------------------------------------
-signoff: mbf_tile-gds mbf_tile-views
-	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS)
-	$(MAKE) vryheid_mbf-gds
-	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS)
-	$(MAKE) fourstate-sim scan-shift-sim
-	$(MAKE) flat-timing own-checks
+
+# Every part runs even when an earlier one failed, so that one run shows all
+# that fails. The tile's views are written from its sign-off parasitics, so
+# they follow the tile's sign-off run. The summary is in
+# build/signoff_summary.txt and each part's output in build/parts/.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_PARTS  := tile-layout tile-signoff tile-views top-layout top-signoff \
+                  fourstate-sim scan-shift-sim flat-timing own-checks power-groups handoff
+
+.PHONY: $(addprefix part-,$(SIGNOFF_PARTS))
+
+signoff:
+	@mkdir -p build/parts; rm -f build/signoff_summary.txt; \
+	for part in $(SIGNOFF_PARTS); do \
+		start=$$(date +%s); \
+		echo "== $$part"; \
+		if $(MAKE) --no-print-directory part-$$part > build/parts/$$part.log 2>&1; then result=pass; else result=FAIL; fi; \
+		verdict=$$(grep -ho 'SIGNOFF [A-Z]*' build/parts/$$part.log | tail -1); \
+		printf '%-15s %-5s %6d s  %s\n' $$part $$result $$(( $$(date +%s) - start )) "$$verdict" \
+			| tee -a build/signoff_summary.txt; \
+	done; \
+	echo; echo "Sign-off summary ($(NUM_THREADS) threads)"; cat build/signoff_summary.txt; \
+	! grep -q ' FAIL ' build/signoff_summary.txt
+
+part-tile-layout:
+	$(MAKE) mbf_tile-gds mbf_tile-final-image
+
+part-tile-signoff:
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) $(SIGNOFF_RECORD)
+
+part-tile-views:
+	$(MAKE) mbf_tile-views
+
+part-top-layout:
+	$(MAKE) vryheid_mbf-gds vryheid_mbf-image
+
+part-top-signoff:
+	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) $(SIGNOFF_RECORD)
+
+part-fourstate-sim:
+	$(MAKE) fourstate-sim
+
+part-scan-shift-sim:
+	$(MAKE) scan-shift-sim
+
+part-flat-timing:
+	$(MAKE) flat-timing
+
+part-own-checks:
+	$(MAKE) own-checks
+
+part-power-groups:
+	$(MAKE) power-groups
+
+part-handoff:
+	$(MAKE) handoff
 
 # ----------------------------------------------------------------------------
 # Flat timing of both levels from their sign-off outputs
@@ -66,37 +116,131 @@ signoff: mbf_tile-gds mbf_tile-views
 # every tile's adc group as over budget.
 #   sed 's/^set adc_budget .*/set adc_budget 4.0/' constraints/mbf_tile/func.sdc > build/flat/cut.sdc
 #   FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE_SDC=build/flat/cut.sdc sta -no_init -exit flow/flat_timing.tcl
+#
+# Each context first times the top through the tile's models, then flat, and
+# compares the two by tile port group (flow/model_compare.py).
+# Fail once: a slow model whose setup constraints on dly_load are cut by
+# 0.5 ns must flag the north group of every tile as optimistic.
+#   mkdir -p build/flat/bad && cp build/mbf_tile/views/* build/flat/bad/
+#   python3 -c "import re,sys; p='build/flat/bad/mbf_tile_slow.lib'; t=open(p).read(); \
+#     i=t.index('pin(\"dly_load\")'); j=t.index('setup_rising',i); k=t.index('pin(',j); \
+#     t=t[:j]+re.sub(r'values\(\"([0-9.]+)\"\)',lambda m:'values(\"%.5f\")'%(float(m.group(1))-0.5),t[j:k])+t[k:]; open(p,'w').write(t)"
+#   FLAT_MODE=func FLAT_CORNER=slow TILE_VIEWS=build/flat/bad sta -no_init -exit flow/model_timing.tcl
+#   python3 flow/model_compare.py func slow
 
 FLAT_CONTEXTS := func_slow func_fast shift_slow shift_fast
 
 flat-timing:
 	@mkdir -p build/flat; failed=""; \
 	for context in $(FLAT_CONTEXTS); do \
-		rm -f build/flat/$$context.txt; \
-		FLAT_MODE=$${context%_*} FLAT_CORNER=$${context#*_} sta -no_init -exit flow/flat_timing.tcl \
+		mode=$${context%_*}; corner=$${context#*_}; \
+		rm -f build/flat/$$context.txt build/flat/model_$$context.txt build/flat/compare_$$context.txt; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit flow/model_timing.tcl \
+			> build/flat/model_$$context.log 2>&1 || failed="$$failed model_$$context"; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit flow/flat_timing.tcl \
 			> build/flat/$$context.log 2>&1 || failed="$$failed $$context"; \
 		cat build/flat/$$context.txt 2>/dev/null || failed="$$failed $$context"; \
+		python3 flow/model_compare.py $$mode $$corner || failed="$$failed compare_$$context"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Power by group and die pin tables
+# ----------------------------------------------------------------------------
+
+# Fail once: a top sign-off folder without its activity table must stop with
+# "missing", and a tile activity table cut to 20,000 lines must stop below
+# 95% of pins annotated.
+#   POWER_CORNER=slow TOP_OUT=build/checks/no_activity sta -no_init -exit flow/power_groups.tcl
+
+POWER_CORNERS := slow typ
+
+.PHONY: power-groups pin-table
+
+power-groups:
+	@mkdir -p build/power; failed=""; \
+	for corner in $(POWER_CORNERS); do \
+		POWER_CORNER=$$corner sta -no_init -exit flow/power_groups.tcl \
+			> build/power/groups_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+		cat build/power/groups_$$corner.txt 2>/dev/null || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power groups failed:$$failed"; exit 1; fi
+
+# RUN names the run whose routed top gives the pins, for example RUN=R11.
+pin-table:
+	@test -n "$(RUN)" || { echo "pin-table: give RUN, the run that routed the top"; exit 1; }
+	python3 flow/handoff/pin_table.py --run $(RUN) --update doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
 # Netlists and parasitics are those that the sign-off runs extracted, so both
-# runs must have finished on the current layouts.
-HANDOFF        := build/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# runs must have finished on the current layouts. Every source can be named on
+# the command line, so that the checks can run on saved copies.
+HANDOFF            ?= build/handoff
+HANDOFF_TILE_VIEWS ?= build/mbf_tile/views
+HANDOFF_TILE_GDS   ?= build/mbf_tile/final.gds
+HANDOFF_TILE_OUT   ?= build/signoff/mbf_tile
+HANDOFF_TOP_GDS    ?= build/vryheid_mbf/final.gds
+HANDOFF_TOP_ALONE  ?= build/vryheid_mbf/final_top.gds
+HANDOFF_TOP_DEF    ?= build/vryheid_mbf/final.def
+HANDOFF_TOP_OUT    ?= build/signoff/vryheid_mbf
+HANDOFF_SDC        ?= constraints
+HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_THREADS    := 3
 
-handoff:
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/mbf_tile $(HANDOFF)/vryheid_mbf
-	cp build/mbf_tile/views/mbf_tile.lef build/mbf_tile/views/mbf_tile_*.lib build/mbf_tile/final.gds \
-		build/signoff/mbf_tile/layout/final.v constraints/mbf_tile/*.sdc $(HANDOFF)/mbf_tile/
-	cp build/vryheid_mbf/final.gds build/signoff/vryheid_mbf/layout/final.v \
-		constraints/vryheid_mbf/*.sdc $(HANDOFF)/vryheid_mbf/
+# $(call handoff_check,NAME,COMMAND) keeps the log in checks/NAME.log and
+# fails on the exit status or on any warning or error in the log.
+handoff_check = $(2) > $(HANDOFF)/checks/$(1).log 2>&1 \
+	&& ! grep -E '^(\[(WARNING|ERROR)|Warning|Error|ERROR)' $(HANDOFF)/checks/$(1).log \
+	|| { echo "handoff: $(1) failed, see $(HANDOFF)/checks/$(1).log"; tail -5 $(HANDOFF)/checks/$(1).log; exit 1; }
+
+# Fail once: a tile stream with one Metal2 shape of mbf_tile moved by 1 um
+# must leave 12 XOR polygons on layer 10/0, three in each tile.
+#   mkdir -p build/handoff_dev && $PYTHON_EXE -c "import pya; l = pya.Layout(); \
+#     l.read('build/mbf_tile/final.gds'); s = next(l.cell('mbf_tile').shapes(l.layer(10, 0)).each()); \
+#     s.transform(pya.Trans(1000, 0)); l.write('build/handoff_dev/moved.gds')"
+#   klayout -b -rd flat=build/vryheid_mbf/final.gds -rd top_alone=build/vryheid_mbf/final_top.gds \
+#     -rd tile=build/handoff_dev/moved.gds -rd lef=build/mbf_tile/views/mbf_tile.lef -r flow/handoff/gds_check.py
+
+handoff: $(HANDOFF_TOP_ALONE)
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/mbf_tile $(HANDOFF)/vryheid_mbf $(HANDOFF)/checks
+	cp $(addprefix $(HANDOFF_TILE_VIEWS)/,mbf_tile.lef mbf_tile_slow.lib mbf_tile_typ.lib mbf_tile_fast.lib) $(HANDOFF)/mbf_tile/
+	cp $(HANDOFF_TILE_GDS) $(HANDOFF)/mbf_tile/mbf_tile.gds
+	cp $(HANDOFF_TILE_OUT)/layout/final.v $(HANDOFF)/mbf_tile/mbf_tile.v
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/vryheid_mbf/vryheid_mbf.gds
+	cp $(HANDOFF_TOP_ALONE) $(HANDOFF)/vryheid_mbf/vryheid_mbf_top.gds
+	cp $(HANDOFF_TOP_OUT)/layout/final.v $(HANDOFF)/vryheid_mbf/vryheid_mbf.v
 	for corner in $(HANDOFF_CORNERS); do \
-		cp build/signoff/mbf_tile/parasitics/$$corner.spef $(HANDOFF)/mbf_tile/ || exit 1; \
-		cp build/signoff/vryheid_mbf/parasitics/$$corner.spef $(HANDOFF)/vryheid_mbf/ || exit 1; \
+		cp $(HANDOFF_TILE_OUT)/parasitics/$$corner.spef $(HANDOFF)/mbf_tile/mbf_tile_$$corner.spef || exit 1; \
+		cp $(HANDOFF_TOP_OUT)/parasitics/$$corner.spef $(HANDOFF)/vryheid_mbf/vryheid_mbf_$$corner.spef || exit 1; \
 	done
-	cp doc/budgets.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
-	@ls -R $(HANDOFF)
+	for mode in func shift; do \
+		cp $(HANDOFF_SDC)/mbf_tile/$$mode.sdc $(HANDOFF)/mbf_tile/mbf_tile_$$mode.sdc || exit 1; \
+		cp $(HANDOFF_SDC)/vryheid_mbf/$$mode.sdc $(HANDOFF)/vryheid_mbf/vryheid_mbf_$$mode.sdc || exit 1; \
+	done
+	cp doc/handoff.rst doc/budgets.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
+
+	@echo "handoff: streams and XOR"
+	@$(call handoff_check,gds,HANDOFF_THREADS=$(HANDOFF_THREADS) klayout -b \
+		-rd flat=$(HANDOFF)/vryheid_mbf/vryheid_mbf.gds -rd top_alone=$(HANDOFF)/vryheid_mbf/vryheid_mbf_top.gds \
+		-rd tile=$(HANDOFF)/mbf_tile/mbf_tile.gds -rd lef=$(HANDOFF)/mbf_tile/mbf_tile.lef -r flow/handoff/gds_check.py)
+	@grep -E '^\[INFO\]' $(HANDOFF)/checks/gds.log
+
+	@echo "handoff: abstract, timing models and routed top"
+	@$(call handoff_check,lef_def,HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_TOP_DEF) \
+		openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff/lef_def.tcl)
+	@grep -E '^\[INFO\] ' $(HANDOFF)/checks/lef_def.log
+
+	@echo "handoff: netlists, parasitics and constraints"
+	@for level in mbf_tile vryheid_mbf; do \
+		for corner in slow typ fast; do \
+			for mode in func shift; do \
+				$(call handoff_check,timing_$${level}_$${corner}_$${mode},HANDOFF_DIR=$(HANDOFF) \
+					HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode sta -no_init -exit flow/handoff/timing_views.tcl); \
+				grep -E '^\[INFO\]' $(HANDOFF)/checks/timing_$${level}_$${corner}_$${mode}.log; \
+			done; \
+		done; \
+	done
+	@echo "handoff: every view read back"

@@ -5,6 +5,8 @@
 
 # Run as: klayout -zz -rd design=final.def -rd lefs="..." -rd cells="..." \
 #   -rd tile=TILE.gds -rd top=vryheid_mbf -rd out=final.gds -r gds.py
+# Without tile, the stream keeps mbf_tile as an empty cell for the tile's own
+# stream to fill (final_top.gds).
 
 import os
 import sys
@@ -53,7 +55,9 @@ def merge(path, root=None):
     source = pya.Layout()
     source.read(path)
     if abs(source.dbu - layout.dbu) > 1e-9:
-        sys.exit(f"[ERROR] {path} has a database unit of {source.dbu}, the top {layout.dbu}")
+        # KLayout exits with status 0 on sys.exit with a message.
+        print(f"[ERROR] {path} has a database unit of {source.dbu}, the top {layout.dbu}")
+        sys.exit(1)
     if root is None:
         wanted = [cell.cell_index() for cell in source.each_cell()]
     else:
@@ -83,7 +87,9 @@ def merge(path, root=None):
 for path in cells.split():
     merge(path)
 
-merge(tile, "mbf_tile")
+tile = globals().get("tile", "")
+if tile:
+    merge(tile, "mbf_tile")
 
 # ----------------------------------------------------------------------------
 # Stream
@@ -96,6 +102,8 @@ streamed.create_cell(top).copy_tree(layout.cell(top))
 # The SRAM layouts carry a few empty placeholder cells of their own.
 errors = 0
 for cell in streamed.each_cell():
+    if cell.name == "mbf_tile" and not tile:
+        continue
     if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT"):
         print(f"[ERROR] cell {cell.name} has no layout")
         errors += 1

@@ -137,11 +137,35 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha
 		-rd tile=$(TOP_TILE_GDS) -rd top=vryheid_mbf -rd out=$@ -r $(TOP_FLOW)/gds.py \
 		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 
+# The top-alone stream keeps mbf_tile as an empty cell, which chip
+# integration fills from the tile's own stream.
+.PHONY: vryheid_mbf-gds-top
+vryheid_mbf-gds-top: $(TOP_BUILD)/final_top.gds
+
+$(TOP_BUILD)/gds_top.sha: $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds.py FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final_top.gds: $(TOP_BUILD)/gds_top.sha
+	klayout -zz -rd design=$(TOP_BUILD)/final.def -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+		-rd top=vryheid_mbf -rd out=$@ -r $(TOP_FLOW)/gds.py \
+		> $(TOP_BUILD)/gds_top.log 2>&1 || { tail -20 $(TOP_BUILD)/gds_top.log; exit 1; }
+
 $(TOP_BUILD)/image.sha: $(TOP_FLOW)/image.tcl $(TOP_BUILD)/final.odb FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/image.sha
 	QT_QPA_PLATFORM=offscreen $(TOP_CLOSE_OPENROAD) -log $(TOP_BUILD)/image.log $(TOP_FLOW)/image.tcl > /dev/null
+
+# The flat picture draws the layout of the tiles, read from the flat stream.
+.PHONY: vryheid_mbf-flat-image
+vryheid_mbf-flat-image: $(TOP_BUILD)/final_flat.png
+
+$(TOP_BUILD)/flat_image.sha: $(TOP_FLOW)/flat_picture.py $(TOP_BUILD)/final.gds FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final_flat.png: $(TOP_BUILD)/flat_image.sha
+	klayout -zz -rd gds=$(TOP_BUILD)/final.gds -rd png=$@ -r $(TOP_FLOW)/flat_picture.py \
+		> $(TOP_BUILD)/flat_image.log 2>&1 || { tail -20 $(TOP_BUILD)/flat_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -85,7 +85,7 @@ part-tile-views:
 	$(MAKE) mbf_tile-views
 
 part-top-layout:
-	$(MAKE) vryheid_mbf-gds vryheid_mbf-image
+	$(MAKE) vryheid_mbf-gds vryheid_mbf-gds-top vryheid_mbf-image vryheid_mbf-flat-image
 
 part-top-signoff:
 	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) $(SIGNOFF_RECORD)

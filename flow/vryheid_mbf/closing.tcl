@@ -26,6 +26,40 @@ proc join_fences {} {
   return $joined
 }
 
+# Hold repair on estimated wires, with the nets into the tiles and from the
+# die's inputs held untouched. On those nets the estimates of run R13 asked
+# for sg13g2_dlygate4sd3_1 cells (0.59 ns at the slow corner) that flat
+# timing on extracted wires did not need, and each one used a tile's input
+# budget. Hold on them is repaired after the first route, on extracted
+# wires (repair.tcl).
+proc repair_hold_inside {margin} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mbf_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set held [$iterm getNet] 1
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
+      dict set held [$bterm getNet] 1
+    }
+  }
+  foreach net [dict keys $held] {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach net [dict keys $held] {
+    $net setDoNotTouch 0
+  }
+  puts "repair: hold repaired with [dict size $held] nets into the tiles and from die inputs held"
+}
+
 # Setup at the slow corner and hold at both, with skew, area and the
 # electrical limits, into one report
 proc report_stage {report} {

@@ -319,7 +319,7 @@ estimate_parasitics -placement
 report_stage $reports/cts_before_repair.rpt
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_hold_inside 0.05
 
 join_fences
 detailed_placement

@@ -153,7 +153,7 @@ report_stage $reports/grt_before_repair.rpt
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_hold_inside 0.05
 
 global_route -start_incremental
 join_fences

@@ -219,11 +219,47 @@ proc cells_matching {pattern} {
   return $found
 }
 
-# Each station above the pin corridor of its tile, 400 um wide
+# Registers whose outputs enter a tile
+proc tile_drivers {insts} {
+  set found {}
+  foreach inst $insts {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "mbf_tile"} {
+          lappend found $inst
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Each station above the pin corridor of its tile, 400 um wide. The station
+# registers that drive the tile's command and delay pins keep to the rows
+# just above those pins: placed anywhere in the station, they drove up to
+# 0.16 pF and used the tile's 0.6 ns input budget (run R14).
 set station_half 200.0
+set pins_half    120.0
+set pins_depth   [expr {10 * $row_h}]
 for {set n 0} {$n < 4} {incr n} {
-  set x [expr {$tile_x0 + $n * $tile_pitch + $corridor_x}]
-  fence station$n [expr {$x - $station_half}] $strip_y [expr {$x + $station_half}] $die_h [cells_matching u_station$n/*]
+  set x       [expr {$tile_x0 + $n * $tile_pitch + $corridor_x}]
+  set cells   [cells_matching u_station$n/*]
+  set drivers [tile_drivers $cells]
+  set rest    {}
+  foreach inst $cells {
+    if {$inst ni $drivers} {
+      lappend rest $inst
+    }
+  }
+  fence station${n}_pins [expr {$x - $pins_half}] $strip_y [expr {$x + $pins_half}] [expr {$strip_y + $pins_depth}] $drivers
+  fence station$n [expr {$x - $station_half}] $strip_y [expr {$x + $station_half}] $die_h $rest
 }
 
 # Rounding and output register at the east end, beside the beam pins

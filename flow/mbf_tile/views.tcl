@@ -65,9 +65,9 @@ write_timing_model -library_name mbf_tile_$corner $model
 #
 # A constraint is a single value, taken at one slew of the port. Hold is
 # taken at the ideal slew of an undriven port, and setup behind the budget's
-# sg13g2_buf_4. The station commands are driven by the stations' registers
-# over long wires, and at sg13g2_buf_4 their setup read up to 0.07 ns more
-# slack than flat timing, so they are taken behind an sg13g2_buf_1.
+# sg13g2_buf_4, since the top buffers every net to 0.6 ns. Setup of the
+# station commands behind an sg13g2_buf_1 read up to 0.165 ns below flat
+# timing once it did (run R14).
 set sdc_text [read [set file [open constraints/mbf_tile/func.sdc]]]
 close $file
 regexp {set_clock_uncertainty -setup ([0-9.]+)} $sdc_text -> setup_uncertainty
@@ -85,7 +85,6 @@ set constraints {}
 foreach {check delay} {hold min setup max} {
     if {$check eq "setup"} {
         set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_ports
-        set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports {seq_* dly_*}]
     }
     foreach port $data_ports {
         set name   [get_full_name $port]

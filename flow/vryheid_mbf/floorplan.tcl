@@ -195,12 +195,16 @@ for {set n 0} {$n < 3} {incr n} {
 # Regions
 # ============================================================================
 
-proc fence {name x0 y0 x1 y1 insts} {
+# A region may be given further boxes as {x0 y0 x1 y1} lists.
+proc fence {name x0 y0 x1 y1 insts {boxes {}}} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box [linsert $boxes 0 [list $x0 $y0 $x1 $y1]] {
+    lassign $box bx0 by0 bx1 by1
+    odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+      [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
@@ -244,7 +248,9 @@ proc tile_drivers {insts} {
 # Each station above the pin corridor of its tile, 400 um wide. The station
 # registers that drive the tile's command and delay pins keep to the rows
 # just above those pins: placed anywhere in the station, they drove up to
-# 0.16 pF and used the tile's 0.6 ns input budget (run R14).
+# 0.16 pF and used the tile's 0.6 ns input budget (run R14). The station's
+# own region leaves that box out, since the detailed placer cannot place a
+# cell of one region inside another that overlaps it (DPL-0017).
 set station_half 200.0
 set pins_half    120.0
 set pins_depth   [expr {10 * $row_h}]
@@ -258,8 +264,11 @@ for {set n 0} {$n < 4} {incr n} {
       lappend rest $inst
     }
   }
-  fence station${n}_pins [expr {$x - $pins_half}] $strip_y [expr {$x + $pins_half}] [expr {$strip_y + $pins_depth}] $drivers
-  fence station$n [expr {$x - $station_half}] $strip_y [expr {$x + $station_half}] $die_h $rest
+  set pins_top [expr {$strip_y + $pins_depth}]
+  fence station${n}_pins [expr {$x - $pins_half}] $strip_y [expr {$x + $pins_half}] $pins_top $drivers
+  fence station$n [expr {$x - $station_half}] $pins_top [expr {$x + $station_half}] $die_h $rest \
+    [list [list [expr {$x - $station_half}] $strip_y [expr {$x - $pins_half}] $pins_top] \
+          [list [expr {$x + $pins_half}] $strip_y [expr {$x + $station_half}] $pins_top]]
 }
 
 # Rounding and output register at the east end, beside the beam pins

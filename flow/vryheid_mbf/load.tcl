@@ -41,11 +41,5 @@ apply_kit_settings
 # within 7 ps of extraction at the slow corner and 6 ps at the fast one.
 set_wire_rc -clock -resistance 0.5e-3 -capacitance 1.73e-4
 
-# The tile budgets assume inputs driven like sg13g2_buf_4. In run R13 a
-# station register drove 0.18 pF into a tile pin at 1.14 ns of slew, and a
-# reset fan-out buffer as much at 1.12 ns, which cost up to 0.4 ns of the
-# tiles' command and reset budgets. The flow buffers every net to 0.6 ns.
-set_max_transition 0.6 [current_design]
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

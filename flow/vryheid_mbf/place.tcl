@@ -136,8 +136,13 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    set inside 0
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
       [lindex [$region getGroups] 0] addInst $inst
       break
     }

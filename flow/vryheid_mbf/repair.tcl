@@ -40,6 +40,13 @@ global_route -start_incremental
 
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner, so
 # slew and load are repaired with 15% to spare.
+# The tile budgets assume inputs driven like sg13g2_buf_4. In run R13 a
+# station register drove 0.18 pF into a tile pin at 1.14 ns of slew, and a
+# reset fan-out buffer as much at 1.12 ns, which cost up to 0.4 ns of the
+# tiles' command and reset budgets. Routed nets are buffered to 0.6 ns.
+# Placement keeps the kit's limits, because repair to 0.6 ns there filled
+# the margin rows and pushed port buffers from their pins.
+set_max_transition 0.6 [current_design]
 repair_design -slew_margin 15 -cap_margin 15
 
 # ============================================================================

@@ -107,11 +107,13 @@ set right [[[lindex $tiles 2] getBBox] xMin]
 set foot  [expr {round(($left + $right) / 2.0 / $dbu / 0.48) * 0.48}]
 pin_line {adc_strobe tx_fire} Metal2 [expr {$foot - 1.92}] 0 3.84 0
 
-# Output stream on the east edge, centred on the north strip
+# Output stream on the east edge, centred on the north strip. At a pitch of
+# 0.84 um the port buffers stacked beside the pins reached 20 um from them,
+# so the pins take every fourth track.
 set strip_y [expr {[[[lindex $tiles 3] getBBox] yMax] / double($dbu)}]
 set beam    [ports_matching beam_*]
-set y       [expr {round(($strip_y + $die_h) / 2.0 / 0.42) * 0.42 - [llength $beam] / 2 * 0.84}]
-pin_line $beam Metal3 $die_w $y 0 0.84
+set y       [expr {round(($strip_y + $die_h) / 2.0 / 0.42) * 0.42 - [llength $beam] / 2 * 1.68}]
+pin_line $beam Metal3 $die_w $y 0 1.68
 
 # ============================================================================
 # North: APB to the west of the SRAMs, scan to the east, clock in between

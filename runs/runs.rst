@@ -26,13 +26,19 @@ changed before they were committed.
    R8    mbf_tile      3addfdc  sign-off      +1.121    0.000    +0.278    0         0      54.0%, 19,552 cells
    R9    vryheid_mbf   3addfdc  sign-off      +0.661    0.000    +0.210    0         0      83.0%, 14,228 cells
    R10   both, flat    3addfdc  flat timing   +0.661    0.000    +0.226    \-        \-     R8 tile in R9 top
+   R11   mbf_tile      5b64a9c  sign-off      \-        \-       \-        0         0      failed: two SRAM input slews
+   R12   mbf_tile      5b64a9c  sign-off      +1.301    0.000    +0.267    0         0      51.88%, 19,545 cells
+   R13   vryheid_mbf   ec69317  flat timing   +0.656    0.000    +0.182    \-        \-     four groups over budget
+   R14   vryheid_mbf   42ac636  flat timing   +1.321    0.000    +0.147    \-        \-     north group over budget
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r02_tile_placement.rst``, ``r03_top_placement.rst``,
 ``r05_tile_route_signoff.rst``, ``r06_top_route_signoff.rst``,
-``r07_flat_timing_rebudget.rst``, ``r08_tile_rebudget_signoff.rst`` and
-``r09_top_signoff_flat.rst``, which also covers R10. From R5 on, timing is
+``r07_flat_timing_rebudget.rst``, ``r08_tile_rebudget_signoff.rst``,
+``r09_top_signoff_flat.rst``, which also covers R10,
+``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst`` and
+``r14_top_hold_slew.rst``. From R5 on, timing is
 the sign-off run's, with propagated clocks and extracted parasitics. R7 was
 timed with the flat timing script of commit 3addfdc on the outputs of R5
 and R6. The recorded figures of R8 and R9 are in ``signoff.csv``.

@@ -34,21 +34,27 @@ one.
 
 .. table:: Budgets in ``func``
 
-   ====================  =====  ======  ===================  ======  ===================
-   ports                 dir    before  worst context (R7)   after   worst context (R10)
-   ====================  =====  ======  ===================  ======  ===================
-   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3
-   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3
-   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0
-   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3
-   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0
-   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1
-   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3
-   ``scan_*``            both   40%     no timed path        40%     no timed path
-   ====================  =====  ======  ===================  ======  ===================
+   ====================  =====  ======  ===================  ======  ===================  ====================
+   ports                 dir    before  worst context (R7)   after   worst context (R10)  worst context (R15)
+   ====================  =====  ======  ===================  ======  ===================  ====================
+   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3     4.637 ns, tile 0
+   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3     4.117 ns, tile 2
+   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0     5.379 ns, tile 0
+   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3     4.969 ns, tile 3
+   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0     **0.675 ns, tile 1**
+   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1     2.426 ns, tile 0
+   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3     4.953 ns, tile 1
+   ``scan_*``            both   40%     no timed path        40%     no timed path        no timed path
+   ====================  =====  ======  ===================  ======  ===================  ====================
 
-The last column comes from the flat timing of the rebuilt levels (run R10),
-in which every group of every tile lies within its new budget.
+The column of R10 comes from the flat timing of the levels rebuilt with the
+new budgets, in which every group of every tile lay within its budget. The
+last column comes from the release run R15, on the tile outline for 52%
+routed and the top flow that no longer over-repairs hold. There the station
+commands of three tiles use 0.615 to 0.675 ns of their 0.6 ns budget, and
+every other group lies within its budget. The miss is listed in
+``signoff/pending`` with the three attempts that brought it down from
+1.025 ns (R13).
 
 Three first estimates were short. The ADC inputs pass a port buffer and the
 wire from the die pin, which the estimate undercounted. The reset fans out
@@ -56,6 +62,22 @@ from the core reset synchronizer in the north strip to all four tiles. The
 tile sum of ``u_tile3`` enters its station's 21-bit adder through delay
 cells that the top's hold repair added, about 2 ns in all, where the
 estimate allowed for the adder alone.
+
+The delay cells on the tile sum of ``u_tile3`` turned out to be an
+over-repair. The top's first hold repair runs after the clock tree, on
+placement estimates of the wires, and the platform's clock wire resistance
+of 2.49 ohm/um read the stations' registers up to 0.7 ns later than their
+extracted tree of run R9 did. The repair therefore saw the tiles' registers
+launch the sum well before the stations captured it, and added about 2 ns
+of delay cells that flat timing on extracted wires showed to be unneeded
+(+0.479 ns of hold left at the fast corner). The top flow now estimates its
+clock wires at 0.5 ohm/um, which read the registers' mean arrival within
+7 ps of extraction, and keeps the estimate-based hold repairs off the nets
+into the tiles and from the die's inputs (section 11.1 of the
+specification). The budget of the group stays as R7 set it, and in the
+release run R15 the sum of ``u_tile3`` uses 4.876 ns, 0.92 ns inside it,
+where R10 left 0.093 ns. The group's worst context is now ``u_tile1`` at
+4.953 ns.
 
 The middle tiles' ``pt_in_*`` and ``pt_out_*`` meet a neighbour tile and
 use under 2.3 ns, so the budgets of that group are set by ``u_tile0`` and
@@ -71,21 +93,21 @@ they keep 40%.
 
 .. table:: Budgets in ``shift``
 
-   ====================  =====  =======  ===================  =======  ===================
-   ports                 dir    before   worst context (R7)   after    worst context (R10)
-   ====================  =====  =======  ===================  =======  ===================
-   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3
-   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path
-   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0
-   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3
-   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0
-   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1
-   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3
-   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================
+   ports                 dir    before   worst context (R7)   after    worst context (R10)  worst context (R15)
+   ====================  =====  =======  ===================  =======  ===================  ====================
+   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3    16.737 ns, tile 0
+   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path        no timed path
+   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0    16.479 ns, tile 0
+   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3    16.069 ns, tile 3
+   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0     **0.675 ns, tile 1**
+   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1    18.919 ns, tile 0
+   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3     4.953 ns, tile 1
+   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0    17.466 ns, tile 0
    ``scan_en``,
    ``scan_mode``
-   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0
-   ====================  =====  =======  ===================  =======  ===================
+   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0    17.164 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================
 
 In shift the die ports carry 40% of the period against the die's mean clock
 arrival, so every group that reaches a die port exceeds 40% at the tile by

@@ -65,6 +65,21 @@ It is a power of two from 4 to 16 and is held in ``rtl/mbf_pkg.sv``. The value
    pulse length            0 to 255 cycles
    ======================  ===============================================
 
+The requirements estimate about 15,000 cells for the tile and 13,000 for the
+top. The fine phases are interpolated in the tile, so ``FINE_PHASES`` moves
+the tile's size and leaves the top's alone. The top synthesized to 8,235
+cells of its own, well under its estimate, and is neither padded nor cut.
+The measured sizes are given below.
+
+.. table:: Size
+
+   ===========  =============  =====================  =====================
+   level        estimate       synthesized            routed
+   ===========  =============  =====================  =====================
+   tile         15,000 cells   15,480 cells (R1)      19,545 cells (R15)
+   top          13,000 cells   8,235 cells (R1)       14,852 cells (R15)
+   ===========  =============  =====================  =====================
+
 3. Clocks, cycles and resets
 ============================
 
@@ -422,28 +437,52 @@ for routing only and at most 30 um wide.
    die                               about 7,240 x 1,800 um (4.0 to 1)
    ================================  =========================================
 
-The outline was recomputed from the measured cell area at the first
-placement. The tile's core is 1,792.32 x 1,372.14 um inside a 1,800 x
-1,379.7 um outline, and the die is 7,320 x 1,689.66 um (4.33 to 1).
+The tile's core is sized for the routed tile at 52% utilization, counting
+cells and SRAMs over the core. The floorplan measures the synthesized cells
+and adds the growth of each class of cell that the later stages bring, as
+measured on the routed tile of run R8. The width is fixed by the SRAMs and
+the vertical corridor between them, so the growth sets the number of rows.
 
-The areas below were measured at RTL freeze on the routed databases of runs
-R8 and R9 by ``make check-utilization``. Cells are standard cells without
-filler and decap cells. At the top, the four tiles count as macros.
+.. table:: Tile growth after synthesis
 
-.. table:: Measured areas at RTL freeze
+   ========================================  ===============================  ==========
+   class                                     allowance                        R8 (um2)
+   ========================================  ===============================  ==========
+   scan twins of the flip-flops              measured per flip-flop           21,149
+   ties and placement buffers                9.5% of the synthesized cells    19,130
+   clock tree, ``sg13g2_buf_8`` and _4       4.42 um2 a register              6,439 [#]_
+   hold delay cells                          2,975 um2 a bank SRAM            11,899
+   repair and antenna cells after the tree   1.45% of the synthesized cells   2,913
+   ========================================  ===============================  ==========
+
+.. [#] The clock tree of run R8 was built of ``sg13g2_buf_16`` only and took
+   16,012 um2. Its leaves drive at most eight registers within 60 um, so they
+   were cut to ``sg13g2_buf_4`` and the inner stages of the register tree to
+   ``sg13g2_buf_8``. The figure is that of the R8 tree rebuilt so. The root
+   and the SRAM branch keep ``sg13g2_buf_16``, which keeps the SRAMs clocked
+   ahead of the registers and saves hold delay cells at their inputs.
+
+The floorplan takes the fewest rows that hold the estimate at 52%, which
+gives a core of 1,792.32 x 1,417.50 um inside a 1,800 x 1,425.06 um outline
+(2,565,108 um2, the goal allows 2,600,000 um2). The die follows at 7,320 x
+1,735.02 um (12,700,346 um2, 4.22 to 1, the goal allows 12,840,000 um2). The
+routed tile must lie between 51% and 52%, which ``make check-utilization``
+holds, and the placed tile between 51% and 53%, which the floorplan check
+holds.
+
+The areas below were measured on the routed databases of the release run
+R15 by ``make check-utilization``. Cells are standard cells without filler
+and decap cells. At the top, the four tiles count as macros.
+
+.. table:: Measured areas
 
    ==================  ============  ==============  ==============  ===========
    database            cells (um2)   macros (um2)    core (um2)      utilization
    ==================  ============  ==============  ==============  ===========
-   tile, placed        241,529       1,055,785       2,459,314       52.75%
-   tile, routed        272,338       1,055,785       2,459,314       54.00%
-   top, routed         231,561       10,032,817      12,368,311      82.99%
+   tile, placed        241,566       1,055,785       2,540,614       51.06%
+   tile, routed        262,362       1,055,785       2,540,614       51.88%
+   top, routed         242,790       10,359,409      12,700,346      83.48%
    ==================  ============  ==============  ==============  ===========
-
-The routed tile exceeds the 52% target, because the clock tree, the hold
-delay cells and the scan buffers added about 30,800 um2 after placement. A core of
-2,554,083 um2 would hold the routed tile at 52%, which at the present width
-of 1,792.32 um is 1,425.0 um tall, 53 um taller than now.
 
 In each tile the four 1024x64 SRAMs (784.5 x 336.5 um) sit in the corners.
 The north pair is in R0 with pins facing south, the south pair in MX with
@@ -453,7 +492,7 @@ and east pairs is the only vertical corridor, and every north and south pin
 of the tile lies within its span. The pass-through register sits at the
 centre of the band, and the bus crosses on Metal3 and Metal5.
 
-The routed tile of run R8 is shown below, made by ``make
+The routed tile of run R15 is shown below, made by ``make
 mbf_tile-final-image`` and reduced to 600 pixels with ImageMagick.
 
 .. figure:: images/mbf_tile_final.png
@@ -527,6 +566,24 @@ SRAM joins the register tree. The tiles' insertion delay comes from their
 timing views, so the top tree is balanced against the latency that the views
 give.
 
+The tile port budgets were set from flat timing of run R9, in which the
+tiles' registers were clocked 0.30 ns after the top's own at the slow corner
+and 0.10 ns after at the fast one. The station commands into the tiles
+(0.6 ns) need that lead, so the top tree is balanced to a mean offset of
+0.20 ns over the two corners, not to zero. The balance and the first hold
+repair use placement estimates of the clock wires. The platform's clock
+wire resistance of 2.49 ohm/um read the top's registers 0.36 ns late against
+the extracted tree of run R9, and the stations up to 0.7 ns late, so the top
+flow estimates clock wires at 0.5 ohm/um, which read the registers' mean
+within 7 ps of extraction.
+
+The two top registers in the south margin row (the ``adc_strobe`` register
+and the last ``tx_fire`` stage) sit at the foot of the channel between tiles
+1 and 2, 1.4 mm from the north strip, and are clocked from the same tree.
+Their clock arrives with the tiles' registers rather than with the strip's,
+which keeps ``tx_fire`` launched with the tiles' ``tx_code``. They are
+therefore held to the tiles' mean and the strip to its own spread.
+
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay alone costs no budget. The clock trees are held to the
 limits below, measured flat across both levels with extracted parasitics.
@@ -544,6 +601,9 @@ SRAM clock pins count as registers.
    spread within one tile                  slow, fast   0.25 ns    hold
    spread of the four tile means           slow, fast   0.15 ns    budgets
    spread of ``pclk``                      slow, fast   0.25 ns    hold
+   spread of the north strip's registers   slow, fast   0.35 ns    hold
+   south pair against the tiles' mean      slow, fast   0.25 ns    pulser skew
+   spread of all the top's own registers   slow, fast   0.60 ns    sum of both
    ======================================  ===========  =========  ==========
 
 The derates of 5% act on the parts of a launch and capture path that are not
@@ -551,7 +611,12 @@ shared, so 3.0 ns of insertion can cost up to 0.3 ns between registers that
 part at the root. A spread within a tile above 0.25 ns would leave hold repair
 on every short path of the tile. One tile netlist and one budget set serve
 all four instances, which holds only while the four tiles see the same clock
-arrival, within 0.15 ns.
+arrival, within 0.15 ns. The strip holds the stations, the sequencer and the
+registers, whose short paths each gain a delay cell for every 0.3 ns or so
+of spread, so 0.35 ns keeps the strip's hold repair to about one cell a
+path. The south pair's offset from the tiles' registers is the launch skew
+between ``tx_fire`` and ``tx_code`` at the pulser pins, and is held to the
+tile spread limit.
 
 11.2 Tile port budgets
 ----------------------
@@ -562,6 +627,33 @@ from the floorplan. They were set again once, from the worst of the four
 tile contexts in the first flat timing of the routed levels, and are not
 changed again. The table of both, with the worst flat context of each group,
 is kept in ``doc/budgets.rst``.
+
+11.3 Tile timing models
+-----------------------
+
+The top is laid out and signed off with the tile as its abstract and one
+Liberty model per corner, each written in a session of its own from the
+routed tile and its sign-off parasitics. One model serves both modes, so it
+is written with ``scan_en`` and ``scan_mode`` free and carries the arcs of
+both. The model's constraints are single values, which the writer takes
+without the timing derates. They are therefore replaced by the constraint of
+the worst derated path from each port, hold at the ideal slew of an undriven
+port and setup at the slew behind ``sg13g2_buf_4`` (``sg13g2_buf_1`` for the
+station commands, which registers drive over long wires).
+
+``make flat-timing`` compares, for each tile port group, mode and corner, the
+worst setup and hold slack through the models with flat timing, both taking
+the die ports from the same reference registers. A model may read a slack at
+most 0.10 ns below flat timing, at most 0.05 ns above it in setup and never
+above it in hold (0.002 ns for rounding). Two cases lie outside that by
+their nature and are judged by flat timing alone:
+
+- the reset group in ``func``, whose model carries the reset path that scan
+  mode opens into every register's asynchronous reset, and reads setup up to
+  2.7 ns low;
+- the reset group in ``shift``, which enters from the ``pclk`` side under a
+  maximum delay that ignores clock latency, while the model folds the tile's
+  clock insertion into its constraint and reads setup about 1.1 ns high.
 
 12. Memories
 ============

@@ -30,6 +30,8 @@ changed before they were committed.
    R12   mbf_tile      5b64a9c  sign-off      +1.301    0.000    +0.267    0         0      51.88%, 19,545 cells
    R13   vryheid_mbf   ec69317  flat timing   +0.656    0.000    +0.182    \-        \-     four groups over budget
    R14   vryheid_mbf   42ac636  flat timing   +1.321    0.000    +0.147    \-        \-     north group over budget
+   R15   both          b5d5f0b  release       +1.520    0.000    -0.014    0         0      tile 51.88%, top 14,852 cells
+   R16   both          b5d5f0b  --release     +1.520    0.000    -0.014    \-        0      tile PASS, top FAIL (hold)
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -37,8 +39,9 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r05_tile_route_signoff.rst``, ``r06_top_route_signoff.rst``,
 ``r07_flat_timing_rebudget.rst``, ``r08_tile_rebudget_signoff.rst``,
 ``r09_top_signoff_flat.rst``, which also covers R10,
-``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst`` and
-``r14_top_hold_slew.rst``. From R5 on, timing is
+``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst``,
+``r14_top_hold_slew.rst`` and ``r15_release.rst`` (R15 and R16). For R15 and
+R16 the hold column is the top's worst, in shift at the fast corner. From R5 on, timing is
 the sign-off run's, with propagated clocks and extracted parasitics. R7 was
 timed with the flat timing script of commit 3addfdc on the outputs of R5
 and R6. The recorded figures of R8 and R9 are in ``signoff.csv``.

@@ -10,66 +10,91 @@ and the block emits one 64-bit word every four cycles. The element tile
 under the top `vryheid_mbf`, which holds the firing sequencer, the delay
 profile in two 256x32 SRAMs, the summing stations and an APB3 slave.
 
-![Routed top level](doc/images/vryheid_mbf_final.png)
+![Routed die, flat](doc/images/vryheid_mbf_flat.png)
 
-The picture shows the routed top (run R9): the four tile abstracts in a row,
-the profile SRAMs at the centre of the north strip, the stations above their
-tiles and the output stage at the east end. It is made by
-`make vryheid_mbf-image` and reduced to 1,200 pixels with ImageMagick.
+The picture shows the routed die of the release run R15, drawn from its flat
+GDS: the four tiles in a row with their SRAM arrays (purple) in the corners
+and their logic (green) in the central band, the north strip with the
+profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
+`make vryheid_mbf-flat-image`.
 
 ## Status
 
-The design is **not signed off**: one own check fails (the routed tile's
-utilization, 54.00% against 52%), and `signoff/pending` lists it together
-with a weakness that a stricter antenna deck found inside the tile. Both
-levels are routed and have whole sign-off runs. The element tile gives
-SIGNOFF PASS (run R8) and the top gives SIGNOFF PASS (run R9), both recorded
-in `runs/signoff.csv`. Flat timing across both levels meets every target in
-both modes at both corners, and every tile port group lies within its budget
-in all four contexts (R10). The RTL is frozen at commit 8d0db63.
+The design is **not signed off**. In the release run R15 the element tile
+gives SIGNOFF PASS and the top SIGNOFF FAIL, on one hold item, in their whole
+recorded sign-off runs, and `signoff run --release` gives the same verdicts
+(R16). Flat timing, one of the project's own checks, fails on a port budget
+and on the tile models' tolerance. `signoff/pending` lists each open item
+with two weaknesses that probes found:
 
-The table below gives each target against the measured result, with the run
-(see `runs/runs.rst`) and the commit whose files made it. Commit 3addfdc
-holds the rebudgeted constraints from which R8, R9 and R10 were built.
+| open item | best figure | cause |
+|---|---|---|
+| top hold in `shift`, fast corner | -0.014 ns, `trigger` into the first stage of its synchronizer | the input has no hold check in `func`, and the top flow repairs hold in `func` only |
+| station command budget (`seq_*`, `dly_*`) | 0.675 ns against 0.6 ns (`u_tile1`), 0.644 and 0.615 ns in `u_tile0` and `u_tile3` | the `dly_code` registers also load the station's own logic and reach the tile pin through a buffer over about 0.14 pF; three attempts brought it down from 1.025 ns |
+| tile models against flat timing | station command setup up to 0.092 ns above flat (tolerance 0.05 ns), die-input hold up to 0.008 ns above (tolerance 0.002 ns) | single-valued input constraints, taken behind `sg13g2_buf_4`, cannot follow the slews of the top's drivers |
+| TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
+| stricter antenna deck (probe) | three gates inside the tile's south SRAMs at 214.2 to 217.0 against 200 | no credit for a diode that only a higher metal joins; the kit's deck passes |
 
-| target | required | measured | run, commit |
+Closed in this release: the tile's core is sized for the routed tile (51.88%
+routed, 51.06% placed), the over-repaired hold on the tile sums is gone (the
+sum group of `u_tile3` uses 4.876 of 5.8 ns), one tile model per corner
+serves both modes and is compared with flat timing, the top's own clock
+spread is held to stated limits, and the hand-off set is read back by the
+tools that use it. The RTL is frozen at commit 8d0db63.
+
+The table below gives each target against the measured result, with its run
+(see `runs/runs.rst`). Every figure of R15 and R16 comes from commit b5d5f0b.
+
+| target | required | measured | run |
 |---|---|---|---|
-| word interval in firing 3 | 4 cycles | 4 cycles | testbench `+test=workload`, 8d0db63 |
-| decode latency at zero delay | at most 15 cycles | 13 cycles | testbench `+test=workload`, 8d0db63 |
-| pass-through latency | exactly 4 cycles | 4 (min and max) | testbench, every run, 8d0db63 |
-| output bit-exact against the model | every delay setting | all 7 runs pass | testbench, 8d0db63 |
-| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 95.5% | R9 and R8, 3addfdc |
-| tile size (estimate) | about 15,000 cells | 15,480 synthesized, 19,552 routed | R1 7fcc785, R8 3addfdc |
-| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,228 routed | R1, R9 3addfdc |
-| tile utilization | 52% | 52.75% placed, **54.00% routed** | R8, 3addfdc |
-| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R9, 3addfdc |
-| outline | about 4:1 | 7,320 x 1,689.66 um, 4.33:1 | R9, 3addfdc |
-| setup at 103 MHz, slow corner, flat | no negative slack | +0.661 ns | R10, 3addfdc |
-| hold, flat, slow and fast corners | no negative slack | +0.226 ns and +0.069 ns | R10, 3addfdc |
-| scan shift at 25 MHz, flat, setup and hold | no negative slack | +15.522 ns, +0.069 ns (fast) | R10, 3addfdc |
-| tile port budgets, four contexts | every group within budget | all within, least margin 0.093 ns (`sum_*`, `u_tile3`) | R10, 3addfdc |
-| setup, tile alone, slow corner | no negative slack | +1.121 ns | R8, 3addfdc |
-| hold, tile alone, fast and slow | no negative slack | +0.068 ns and +0.278 ns | R8, 3addfdc |
-| setup, top with tile views, slow | no negative slack | +0.661 ns | R9, 3addfdc |
-| hold, top with tile views, fast | no negative slack | +0.067 ns func, +0.004 ns shift | R9, 3addfdc |
-| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R8, R9, 3addfdc |
-| static IR drop, tile and top added | at most 3% per rail | VDD 0.33%, VSS 0.15% | R8, R9, 3addfdc |
-| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.692 ns, 1.216 ns | R10, 3addfdc |
-| clock spread, flat | 0.25 ns in a tile, 0.15 ns between tiles | 0.160 ns, 0.045 ns (slow) | R10, 3addfdc |
-| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top | `make scan-shift-sim`, 3addfdc |
-| no unknown control output after reset | four-state simulation passes | passes | `make fourstate-sim`, 8d0db63 |
+| word interval in firing 3 | 4 cycles | 4 cycles | top testbench `+test=workload` |
+| decode latency at zero delay | at most 15 cycles | 13 cycles | top testbench `+test=workload` |
+| pass-through latency | exactly 4 cycles | 4 (min and max) | top testbench, every run |
+| output bit-exact against the model | every delay setting | all 7 runs pass | top testbench |
+| tile sums bit-exact against the model | every run | all 6 runs pass, sum latency 8 cycles | tile testbench, R15 |
+| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R15 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R15 |
+| tile size (estimate) | about 15,000 cells | 15,480 synthesized, 19,545 routed | R1, R15 |
+| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,852 routed | R1, R15 |
+| tile utilization, routed | 51% to 52% | 51.88% (51.06% placed) | R15 |
+| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,565,108 and 12,700,346 um2 | R15 |
+| outline | about 4:1 | 7,320 x 1,735.02 um, 4.22:1 | R15 |
+| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R15 |
+| setup at 103 MHz, slow corner, flat | no negative slack | +1.321 ns | R15 |
+| hold, flat, slow and fast corners | no negative slack | +0.239 ns and +0.023 ns | R15 |
+| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.611 ns, +0.023 ns (fast) | R15 |
+| tile port budgets, four contexts | every group within budget | **station commands over** (0.675 ns against 0.6 ns); every other group within | R15 |
+| tile models against flat timing | within the stated tolerance | **two groups outside** (see above) | R15 |
+| setup, tile alone, slow corner | no negative slack | +1.301 ns | R15 |
+| hold, tile alone, fast and slow | no negative slack | +0.017 ns and +0.267 ns | R15 |
+| setup, top with tile models, slow | no negative slack | +1.520 ns | R15 |
+| hold, top with tile models, fast | no negative slack | +0.044 ns func, **-0.014** ns shift | R15 |
+| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R15 |
+| static IR drop, tile and top added | at most 3% per rail | VDD 0.128%, VSS 0.156%, with the straps fed along their length | R15 |
+| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.794 ns, 1.331 ns | R15 |
+| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.234 ns, 0.049 ns, 0.344 ns | R15 |
+| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top | R15 |
+| no unknown control output after reset | four-state simulation passes | passes | R15 |
 
 Sign-off times every path with the extracted parasitics of its own level
 and the kit's Liberty views of the SRAMs at each corner. Flat timing reads
 both levels' netlists and parasitics together. The top's own timing reads
-the tile's Liberty models, which are estimates of the tile's layout.
+the tile's Liberty models, which are models of the tile's layout.
+
+## Release 1.0
+
+Release 1.0 is commit b5d5f0b, tagged `v1.0`. It was built once from a
+fresh clone with an empty build folder by `make signoff` on 8 threads
+in 2 h 2 min (run R15), and `signoff run --release` was then run at both
+levels (R16). The run's record is `runs/r15_release.rst`.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
+`read_slang`, Verilator, Icarus Verilog, KLayout, ImageMagick for the reduced
+pictures, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
 `$PDK_ROOT`.
 
 ## Use
@@ -79,11 +104,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
 | `make test` | lock, testbench, mutants and coverage at both levels (the CI test command) |
 | `make ci` | `make test`, the four-state simulation, both levels through placement, the early sign-off runs and the floorplan check |
 | `make mbf_tile-place`, `make vryheid_mbf-place` | one level through placement, stage by stage |
-| `make mbf_tile-views` | the tile's LEF abstract and Liberty models for the top, one corner per session |
-| `make signoff` | both levels to GDS, the sign-off runs of both, then the scan shift and four-state simulations, flat timing and the own checks |
-| `make flat-timing` | flat timing of both levels in both modes at both corners, with the tile port groups |
+| `make mbf_tile-views` | the tile's LEF abstract and Liberty models, one corner per session, from the tile's sign-off parasitics |
+| `make signoff` | every part below in turn, each even after a failure, ending with a summary in `build/signoff_summary.txt` |
+| `make flat-timing` | flat timing of both levels in both modes at both corners, the tile port groups, and the tile models against flat timing |
 | `make own-checks` | tile utilization, channel widths, clock insertion and spread, and the summed IR drop |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, after both sign-off runs |
+| `make power-groups` | flat power by group of cells at the slow and typical corners |
+| `make handoff` | the hand-off set of both levels in `build/handoff`, read back by OpenROAD, KLayout and OpenSTA |
 | `make cases` | the test cases from the reference model |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the
@@ -93,11 +119,11 @@ content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, tile port budgets, design review, verification |
+| `doc/` | specification, interface, integration notes, hand-off set, tile port budgets, design review, verification |
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the wrappers (`rtl/lib`) |
 | `model/` | reference model and case generator |
-| `tb/`, `tests/cases/` | top-level testbench and its generated cases |
+| `tb/`, `tests/` | testbenches of both levels, their generated cases, the scan and four-state benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis settings, the Tcl stages of both levels, flat timing and the own checks (`flow/checks`) |
+| `flow/` | synthesis settings, the Tcl stages of both levels, flat and model timing, the own checks (`flow/checks`) and the hand-off checks (`flow/handoff`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | run table and records |
+| `runs/` | run table, records and report excerpts |

@@ -80,8 +80,8 @@ where R10 left 0.093 ns. The group's worst context is now ``u_tile1`` at
 4.953 ns.
 
 The middle tiles' ``pt_in_*`` and ``pt_out_*`` meet a neighbour tile and
-use under 2.3 ns, so the budgets of that group are set by ``u_tile0`` and
-``u_tile3`` at the die edge.
+use at most 2.340 ns (R15), so the budgets of that group are set by
+``u_tile0`` and ``u_tile3`` at the die edge.
 
 3. Scan shift
 =============

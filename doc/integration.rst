@@ -9,37 +9,197 @@ Vryheid-MBF integration notes
 Each block serves one 4x4 subarray (16 elements). It sits north of the
 front-end tiles, whose ADC and pulser ports abut its south edge, and it
 passes the output words of the three blocks to its west along a chain of
-pass-through buses. This note gives what chip integration must provide and
-what it receives. The register-level behaviour is in the interface
-specification.
+pass-through buses. These notes give what chip integration must provide and
+what it receives. The register-level behaviour is in the Vryheid-MBF
+interface.
 
-2. Clocks and resets
-====================
+Every figure names the run it comes from. Run R15 is the release build of
+both levels from one clean checkout by ``make signoff``, with the sign-off
+run of each level, flat timing, the clock tree and IR checks and the power
+analysis. In R15 the tile passed sign-off and the top did not (section 8).
+Figures marked as estimates rest on a hand calculation, a typical-only view
+or an abstract model, and section 16 lists them.
 
-``clk`` (103 MHz) and ``pclk`` (50 MHz) are asynchronous. ``clk`` must run
-while ``rst_n`` is low, because the core reset is synchronized at assertion.
-Each reset must stay low for at least 16 ``clk`` cycles and at least 4
-``pclk`` cycles, whichever is longer. The two resets may be asserted alone or
-together in any order. While ``scan_mode`` is 1 both reset synchronizers are
-bypassed, and the resets must then be held high by the tester.
+2. Die pins
+===========
 
-3. Firing trigger
+The die is a 4.22 to 1 rectangle with the four tiles in a row. Signal pins
+lie on Metal2 along the north and south edges and on Metal3 along the west
+and east edges. Each south pin sits opposite the tile pin that it feeds, so
+the front-end tile under each element tile meets its own group of
+``adc_data`` and ``tx_code`` pins. The west and east pass-through pins lie at
+the same heights, so neighbouring blocks abut on the bus.
+
+The tables are written by ``flow/handoff/pin_table.py`` from the routed top's
+DEF (``make pin-table RUN=R15``) and must be written again after every
+rebuild of the top.
+
+.. begin generated pin tables
+.. Written by flow/handoff/pin_table.py from build/vryheid_mbf/final.def (R15). Do not edit by hand.
+
+The die is 7,320.00 x 1,735.02 um with its origin at the south-west corner.
+The tables below were written from the routed top of run R15, and positions
+are pin centres along the edge in um.
+
+.. table:: Signal pins per edge
+
+   =====  ====  ======
+   edge   pins  layers
+   =====  ====  ======
+   south  226   Metal2
+   west   70    Metal3
+   east   140   Metal3
+   north  112   Metal2
+   =====  ====  ======
+
+Each bus is listed below with its pins in the order of their positions.
+
+.. table:: Signal pins by edge and layer
+
+   =====  ======  =====================  =====  ====================  ==========
+   edge   layer   pins                   count  position (um)         pitch (um)
+   =====  ======  =====================  =====  ====================  ==========
+   south  Metal2  ``adc_data[47:0]``     48     823.20 to 1,001.28    3.36
+   south  Metal2  ``tx_code[7:0]``       8      863.52 to 1,008.00    3.36
+   south  Metal2  ``adc_data[95:48]``    48     2,652.96 to 2,831.04  3.36
+   south  Metal2  ``tx_code[15:8]``      8      2,693.28 to 2,837.76  3.36
+   south  Metal2  ``adc_strobe``         1      3,658.08              \-
+   south  Metal2  ``tx_fire``            1      3,661.92              \-
+   south  Metal2  ``adc_data[143:96]``   48     4,482.72 to 4,660.80  3.36
+   south  Metal2  ``tx_code[23:16]``     8      4,523.04 to 4,667.52  3.36
+   south  Metal2  ``adc_data[191:144]``  48     6,312.48 to 6,490.56  3.36
+   south  Metal2  ``tx_code[31:24]``     8      6,352.80 to 6,497.28  3.36
+   west   Metal3  ``pt_in_data[63:0]``   64     640.50 to 799.26      2.52
+   west   Metal3  ``pt_in_tile[3:0]``    4      801.78 to 809.34      2.52
+   west   Metal3  ``pt_in_valid``        1      811.86                \-
+   west   Metal3  ``pt_in_parity``       1      814.38                \-
+   east   Metal3  ``pt_out_data[63:0]``  64     640.50 to 799.26      2.52
+   east   Metal3  ``pt_out_tile[3:0]``   4      801.78 to 809.34      2.52
+   east   Metal3  ``pt_out_valid``       1      811.86                \-
+   east   Metal3  ``pt_out_parity``      1      814.38                \-
+   east   Metal3  ``beam_data[63:0]``    64     1,528.80 to 1,634.64  1.68
+   east   Metal3  ``beam_parity``        1      1,636.32              \-
+   east   Metal3  ``beam_tile[3:0]``     4      1,638.00 to 1,643.04  1.68
+   east   Metal3  ``beam_valid``         1      1,644.72              \-
+   north  Metal2  ``pclk``               1      3,045.60              \-
+   north  Metal2  ``presetn``            1      3,047.52              \-
+   north  Metal2  ``apb_paddr[11:0]``    12     3,049.44 to 3,070.56  1.92
+   north  Metal2  ``apb_penable``        1      3,072.48              \-
+   north  Metal2  ``apb_prdata[31:0]``   32     3,074.40 to 3,133.92  1.92
+   north  Metal2  ``apb_pready``         1      3,135.84              \-
+   north  Metal2  ``apb_psel``           1      3,137.76              \-
+   north  Metal2  ``apb_pslverr``        1      3,139.68              \-
+   north  Metal2  ``apb_pwdata[31:0]``   32     3,141.60 to 3,201.12  1.92
+   north  Metal2  ``apb_pwrite``         1      3,203.04              \-
+   north  Metal2  ``rst_n``              1      3,657.12              \-
+   north  Metal2  ``clk``                1      3,660.00              \-
+   north  Metal2  ``trigger``            1      3,662.88              \-
+   north  Metal2  ``scan_en``            1      4,116.96              \-
+   north  Metal2  ``scan_mode``          1      4,118.88              \-
+   north  Metal2  ``scan_in[11:0]``      12     4,120.80 to 4,141.92  1.92
+   north  Metal2  ``scan_out[11:0]``     12     4,143.84 to 4,164.96  1.92
+   =====  ======  =====================  =====  ====================  ==========
+
+The supply pins are straps that cross the whole die, as listed below.
+
+.. table:: Supply pins
+
+   =======  =========  =========  ======  ==========  ==========  ====================  ================
+   net      layer      direction  straps  width (um)  pitch (um)  centres (um)          extent (um)
+   =======  =========  =========  ======  ==========  ==========  ====================  ================
+   ``VDD``  TopMetal2  east-west  23      3           75.6        y = 9.00 to 1,672.20  0.00 to 7,320.00
+   ``VSS``  TopMetal2  east-west  23      3           75.6        y = 2.00 to 1,665.20  0.00 to 7,320.00
+   =======  =========  =========  ======  ==========  ==========  ====================  ================
+.. end generated pin tables
+
+3. Clocks
+=========
+
+``clk`` (103 MHz) and ``pclk`` (50 MHz) are asynchronous. Both shift at
+25 MHz in scan. ``clk`` drives two ``sg13g2_buf_16`` at the pin, one for the
+register tree of the north strip and one for the spine that feeds the four
+tiles. ``pclk`` drives one ``sg13g2_buf_16``. The chip clock tree should
+treat each clock pin as a sink with the insertion delay below and balance
+the ``clk`` pins of all blocks, because the pass-through links and the
+trigger assume that neighbouring blocks see the same clock edge.
+
+The insertion delays are listed below. Insertion counts from the die pin
+to the registers, SRAM clock pins included. The die port budgets count from
+the mean of the top's own registers, which the top's sign-off run measures
+with the tiles as timing models. Flat timing adds the tiles' registers to
+the mean.
+
+.. table:: Clock insertion at the die pins
+
+   =================================  ==============  ==============  ==============  ==============
+   figure                             ``clk`` slow    ``clk`` fast    ``pclk`` slow   ``pclk`` fast
+   =================================  ==============  ==============  ==============  ==============
+   mean of the top's registers (R15)  2.504 ns        1.132 ns        0.438 ns        0.190 ns
+   mean of all registers (R15)        2.794 ns        1.213 ns        0.438 ns        0.190 ns
+   earliest to latest (R15)           2.375 to 2.942  1.050 to 1.371  0.436 to 0.441  0.187 to 0.193
+   =================================  ==============  ==============  ==============  ==============
+
+The four tiles are fed alike by the spine. Their arrivals, measured flat in
+run R15, are listed below. A flat session cannot time the tile's clock
+pin, so its arrival is that of the earliest leaf pin inside the tile.
+
+.. table:: Clock arrival at the tiles (R15)
+
+   =======  =========================  =======================  =======================
+   tile     arrival at tile pin, slow  mean at registers, slow  mean at registers, fast
+   =======  =========================  =======================  =======================
+   u_tile0  1.531 ns                   2.861 ns                 1.234 ns
+   u_tile1  1.551 ns                   2.880 ns                 1.242 ns
+   u_tile2  1.550 ns                   2.880 ns                 1.240 ns
+   u_tile3  1.501 ns                   2.832 ns                 1.213 ns
+   =======  =========================  =======================  =======================
+
+In run R15 the insertion inside a tile, from its clock pin to the mean of its
+registers, is 1.329 to 1.331 ns at the slow corner and 0.564 ns at the fast
+corner. The spread within each tile is 0.234 ns slow and 0.095 ns fast, and
+the four tile means lie within 0.049 ns slow and 0.029 ns fast. Every figure
+is within the limits of the Vryheid-MBF specification, section 11.1.
+
+4. Firing trigger
 =================
 
 All blocks of a probe share the trigger, and each block synchronizes it
 itself. To make every block start on the same strobe, the trigger must be
 launched by a register clocked by ``clk`` on edge 3 of a strobe period (the
-strobe is in cycle 0) and reach every block before edge 5. Every block then
-starts the firing on the strobe of cycle 8. A trigger that rises in cycle 0
-starts on the strobe of cycle 4 in some blocks and cycle 8 in others, so the
-launch cycle must not drift into cycle 0.
+strobe is in cycle 0) and reach the synchronizer of every block before edge
+5. Every block then starts the firing on the strobe of cycle 8. A trigger
+that rises in cycle 0 starts on the strobe of cycle 4 in some blocks and
+cycle 8 in others, so the launch cycle must not drift into cycle 0.
+
+Inside the block the path from the ``trigger`` pin to the first synchronizer
+stage is bounded to 9.708 ns. The chip wire from the launch register to
+every block's pin therefore has one ``clk`` period, less the skew between
+the launch register and the block.
 
 The strobes must run without a break at exactly four cycles and reach every
 block in the same cycle. A missing or misplaced strobe abandons the group in
 the blocks that see it. Those blocks run the rest of the group silent and
 stay on the same Hadamard row as the others.
 
-4. Pass-through chain
+5. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins, and each passes a two-stage
+synchronizer of its own domain. ``clk`` must run while ``rst_n`` is low,
+because the core reset is synchronized at assertion as well as at release.
+The pulser outputs ``tx_code`` and ``tx_fire`` are forced to 0 by ``rst_n``
+at once, without a clock.
+
+Each reset must stay low for at least 16 ``clk`` cycles and at least 4
+``pclk`` cycles, whichever is longer (155 ns at the nominal clocks). The two
+resets may be asserted alone or together in any order. The effect of each
+reset alone is given in the Vryheid-MBF specification, section 3.3. Inside
+the block the paths from ``rst_n`` and ``presetn`` are bounded to one period
+of their own clock. While ``scan_mode`` is 1 both reset synchronizers are
+bypassed, and the resets must then be held high by the tester.
+
+6. Pass-through chain
 =====================
 
 ``pt_out_*`` of a block drives ``pt_in_*`` of the block to its east. Each
@@ -47,8 +207,11 @@ block adds exactly four cycles and never resets the bus, so the stream of the
 blocks to the west continues through a reset of this block. The bus is timed
 with 4.9 ns on each side of the link, which allows one tile-width of wire
 between the output register of one block and the input register of the next.
+In the flat timing of run R15 the paths from ``pt_in_*`` to the register in
+``u_tile0`` kept 2.945 ns of setup slack, and those from the register in
+``u_tile3`` to ``pt_out_*`` kept 2.158 ns.
 
-5. Scan
+7. Scan
 =======
 
 The block has 12 scan chains, shifted at 25 MHz. Chains 0 to 7 run through
@@ -57,16 +220,304 @@ top's ``clk`` flip-flops and chain 11 through its ``pclk`` flip-flops. While
 ``scan_mode`` is 1 the pulser outputs stay at 00, so scan shift never drives
 the pulsers.
 
-6. Power
-========
+8. Constraints
+==============
 
-The top connects its grid on TopMetal2, which is reserved for power. The
-static IR drop limit of 3% per rail is shared as 1.5% inside each tile and
-1.5% in the top's grid, so the chip grid must deliver the supply to the
-block's TopMetal2 straps within the chip's own share.
+The block is constrained in two modes. ``func`` holds ``scan_en`` and
+``scan_mode`` at 0, and ``shift`` holds them at 1 and runs both clocks at
+40 ns. Each level has one file per mode.
 
-7. Software
-===========
+.. table:: Constraint files
+
+   ==========================================  ================================================
+   file                                        scope
+   ==========================================  ================================================
+   ``constraints/vryheid_mbf/func.sdc``        die ports, both clocks, crossings, functional
+   ``constraints/vryheid_mbf/shift.sdc``       die ports in scan shift, 40% of the period
+   ``constraints/mbf_tile/func.sdc``           tile port budgets in ``func``
+   ``constraints/mbf_tile/shift.sdc``          tile port budgets in ``shift``
+   ==========================================  ================================================
+
+Every die input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+Timing is at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
+setup uncertainty 300 ps and hold uncertainty 50 ps, and hold also at the
+fast corner. The clocks cross only through two-stage synchronizers, and
+each crossing is bounded to one period of the capturing clock with hold
+dropped.
+
+Port delays count from the mean clock arrival at the registers, through
+``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``, so
+insertion delay alone costs no budget. A chip flow without that file must
+replace each such delay by one on the clock with the mean of the top's
+registers from section 3 as its latency.
+
+The tile is constrained alone with one budget per port group, also counted
+from the mean clock arrival at its own registers. Where a tile group meets a
+die port, the tile budget is the die budget plus the port buffer and the wire
+of the top between die pin and tile pin. The table below relates the two in
+``func``. The worst context is the largest time used outside the tile by any
+of the four instances in the flat timing of run R15, which is always at the
+slow corner.
+
+.. table:: Die and tile budgets in func
+
+   ====================  =====  ===========  ===========  ===================
+   ports                 dir    die budget   tile budget  worst context (R15)
+   ====================  =====  ===========  ===========  ===================
+   ``adc_data``          in     3.9 ns       4.7 ns       4.637 ns, tile 0
+   ``tx_code``           out    3.9 ns       4.3 ns       4.117 ns, tile 2
+   ``pt_in_*``           in     4.9 ns       5.5 ns       5.379 ns, tile 0
+   ``pt_out_*``          out    4.9 ns       5.2 ns       4.969 ns, tile 3
+   ``beam_*``            out    4.4 ns       no tile      \-
+   ``apb_*``             both   10 ns        no tile      \-
+   ``seq_*``, ``dly_*``  in     no die port  0.6 ns       0.675 ns, tile 1
+   ``rst_n``             in     async        2.7 ns       2.426 ns, tile 0
+   ``sum_*``             out    no die port  5.8 ns       4.953 ns, tile 1
+   ====================  =====  ===========  ===========  ===================
+
+Where a tile meets a neighbour tile on ``pt_in_*`` or ``pt_out_*``, it uses
+at most 2.340 ns in R15, so those budgets are set by the end tiles at the
+die edge. The budgets were set once from the first flat timing and are not
+changed again. Their history and the ``shift`` budgets are in the
+Vryheid-MBF tile port budgets.
+
+In R15 the station commands (``seq_*``, ``dly_*``) of ``u_tile0``,
+``u_tile1`` and ``u_tile3`` took 0.644, 0.675 and 0.615 ns outside the tile
+against their 0.6 ns budget, in both modes. The worst is ``dly_code[2]`` of
+``u_tile1``. These paths keep more than 7 ns of setup slack in flat timing,
+so the miss is against the tile's budget and not against the clock period.
+Every other group of every tile is within its budget. This miss and the
+model comparison of section 10 made ``make flat-timing`` fail.
+
+Flat timing of run R15 kept positive setup and hold slack in both modes at
+both corners. The table below lists the worst slack of the whole block in
+each mode and corner.
+
+.. table:: Flat timing (R15)
+
+   =======  ======  ==========  =========
+   mode     corner  setup       hold
+   =======  ======  ==========  =========
+   func     slow    +1.321 ns   +0.239 ns
+   func     fast    +3.706 ns   +0.023 ns
+   shift    slow    +16.611 ns  +0.239 ns
+   shift    fast    +21.105 ns  +0.023 ns
+   =======  ======  ==========  =========
+
+The top's own sign-off run of R15, which times the tiles through their
+models and counts the die ports from the mean of the top's registers, missed
+hold in ``shift`` at the fast corner by 0.014 ns at one endpoint, the first
+synchronizer stage behind ``trigger``. Flat timing counts the die ports from
+the mean of all registers, 0.081 ns later at that corner, and reads no hold
+slack below +0.023 ns. The miss is open, and it is the only check that the
+top failed in R15.
+
+9. Tile models
+==============
+
+The tile is handed off as one abstract and three timing models, written by
+``make mbf_tile-views`` from the routed tile, one corner per session. Each
+model times the tile with propagated clocks on the parasitics of the tile's
+sign-off run at that corner, with ``scan_en`` and ``scan_mode`` free, so one
+model serves both modes. The clock port is read without a driver, since the
+writer would count it into every arc. The writer leaves the timing derates
+out of the input constraints, so each of them is replaced by the constraint
+of the worst derated path from its port: hold at the ideal slew of an
+undriven port, setup behind ``sg13g2_buf_4``, the driver of the tile's
+budgets.
+
+.. table:: Tile models
+
+   ======================  ====================  ====================  ==========  =====================
+   file                    standard cells        SRAM                  modes       use
+   ======================  ====================  ====================  ==========  =====================
+   ``mbf_tile.lef``        \-                    \-                    both        placement, routing
+   ``mbf_tile_slow.lib``   ``slow_1p08V_125C``   ``slow_1p08V_125C``   both        setup and hold, slow
+   ``mbf_tile_typ.lib``    ``typ_1p20V_25C``     ``typ_1p20V_25C``     both        typical timing, power
+   ``mbf_tile_fast.lib``   ``fast_1p32V_m40C``   ``fast_1p32V_m55C``   both        hold, fast
+   ======================  ====================  ====================  ==========  =====================
+
+The abstract outline is 1,800 x 1,425.06 um. It carries the signal pins on
+Metal4 (north and south) and Metal3 (west and east), the supply pins on
+TopMetal1 and obstructions on Metal1 to TopMetal1. The kit has no SRAM view
+at -40 C, so the fast model pairs cells at -40 C with SRAMs at -55 C.
+
+10. Models against flat timing
+==============================
+
+Against the tolerance of the Vryheid-MBF specification, section 11.3, the
+table below shows every group within it at the fast corner, while at the
+slow corner the models read the station commands (``north``) up to 0.092 ns
+optimistic in setup, ``scan_in`` of one tile 0.054 ns optimistic in setup in
+``shift``, and the ``adc`` and ``pt_in`` inputs of some tiles up to 0.008 ns
+optimistic in hold.
+
+.. begin generated model comparison
+
+The table below comes from ``make flat-timing`` of run R15 and was written
+by ``flow/handoff/model_table.py``. Each figure is the model's slack minus
+the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
+
+.. table:: Tile models against flat timing
+
+   ========  =====  ======  ================  ================  ==========
+   group     mode   corner  setup             hold              result
+   ========  =====  ======  ================  ================  ==========
+   adc       func   slow    -0.003 to -0.001  +0.002 to +0.006  3 outside
+   tx        func   slow    +0.032 to +0.036  -0.029 to -0.027  within
+   pt_in     func   slow    -0.021 to +0.044  -0.026 to +0.008  1 outside
+   pt_out    func   slow    +0.031 to +0.044  -0.028 to -0.024  within
+   north     func   slow    +0.060 to +0.092  -0.072 to -0.014  4 outside
+   reset     func   slow    -2.525 to -2.489  -0.067 to -0.031  within
+   sum       func   slow    +0.026 to +0.033  -0.029 to -0.027  within
+   adc       func   fast    -0.003 to -0.002  -0.001 to +0.000  within
+   tx        func   fast    +0.011 to +0.016  -0.008 to -0.007  within
+   pt_in     func   fast    -0.006 to +0.011  -0.008 to +0.001  within
+   pt_out    func   fast    +0.008 to +0.011  -0.008 to -0.007  within
+   north     func   fast    +0.019 to +0.031  -0.023 to -0.007  within
+   reset     func   fast    -0.865 to -0.846  -0.036 to -0.015  within
+   sum       func   fast    +0.007 to +0.011  -0.009 to -0.008  within
+   adc       shift  slow    -0.003 to -0.001  +0.002 to +0.006  3 outside
+   tx        shift  slow    \-                \-                model only
+   pt_in     shift  slow    -0.021 to +0.044  -0.026 to +0.008  1 outside
+   pt_out    shift  slow    +0.031 to +0.044  -0.028 to -0.024  within
+   north     shift  slow    +0.059 to +0.092  -0.072 to -0.014  4 outside
+   reset     shift  slow    +1.267 to +1.302  -0.067 to -0.031  within
+   sum       shift  slow    +0.026 to +0.033  -0.029 to -0.027  within
+   scan_in   shift  slow    -0.010 to +0.054  -0.061 to +0.000  1 outside
+   scan_en   shift  slow    \-                \-                no path
+   scan_out  shift  slow    +0.031 to +0.036  -0.032 to -0.029  within
+   adc       shift  fast    -0.003 to -0.002  -0.001 to +0.000  within
+   tx        shift  fast    \-                \-                model only
+   pt_in     shift  fast    -0.006 to +0.011  -0.008 to +0.001  within
+   pt_out    shift  fast    +0.008 to +0.011  -0.008 to -0.007  within
+   north     shift  fast    +0.019 to +0.031  -0.023 to -0.007  within
+   reset     shift  fast    +0.538 to +0.557  -0.036 to -0.015  within
+   sum       shift  fast    +0.007 to +0.011  -0.009 to -0.008  within
+   scan_in   shift  fast    -0.002 to +0.026  -0.034 to -0.005  within
+   scan_en   shift  fast    \-                \-                no path
+   scan_out  shift  fast    +0.010 to +0.011  -0.011 to -0.009  within
+   ========  =====  ======  ================  ================  ==========
+
+.. end generated model comparison
+
+11. Power grid
+==============
+
+The top carries its supply pins as east-west straps on TopMetal2, which is
+reserved for power in the block, and the straps run across the whole die.
+The positions are listed in section 2. TopMetal2 is the top layer of the
+kit, so the chip grid cannot cross the block and must meet the straps at the
+west and east die edges. Each strap must be fed at both ends, because every
+tile and the north strip draw their current along the whole length. The
+SRAM array supply ``VDDARRAY`` is tied to ``VDD`` inside the block.
+
+Below the straps, Metal4 straps join the standard cell rails of the top, and
+TopVia2 joins the TopMetal1 straps of each tile, which carry the tile's own
+grid on Metal5 and TopMetal1. Signals of the top use Metal1 to TopMetal1 and
+those of the tiles Metal1 to Metal5.
+
+The static IR drop limit of 3% per rail is shared as 1.5% inside each tile
+and 1.5% in the top's grid. Sign-off feeds each net over the whole length of
+its straps, so the drop along the straps themselves is not in its figures.
+A strap is 7,320 um long and 3 um wide. A probe run of the top's sign-off
+``ir`` check with the straps fed only at their west and east ends (46
+points a net, the top layout of commit b5d5f0b) gave 1.36% on VDD and 1.64%
+on VSS at the sign-off power of 104.5 mW, the worst point near the die
+centre. The chip grid must therefore feed the straps along their length,
+for example from bumps or a grid above the block, or the top misses its
+1.5% share on VSS. The probe's configuration is the top's with a
+``[power]`` table of those sources added, run with ``--only power,ir`` into
+a folder of its own.
+
+12. Power by group
+==================
+
+Power is computed flat by ``make power-groups`` (``flow/power_groups.tcl``)
+on the sign-off netlists of both levels, the parasitics of each corner, the
+``func`` constraints of the top and the switching activity of the workload.
+The top's activity comes from the block testbench run ``+test=workload``,
+three groups back to back with random samples and profile, 532 us at the
+signed-off periods. The tiles' activity comes from the tile testbench run of
+the same name, two full groups back to back at the shortest firing gap,
+319 us at the signed-off period.
+
+The sign-off runs measure the activity themselves. They do not write a VCD or
+SAIF file but a table of the toggle rate and duty of every pin, one for each
+level, and the script applies those rates to the pins. All 278,371 pins of
+the flat design are annotated in run R15. The tile's table serves all four
+tiles. The activity comes from a run without cell delays, so glitch power is
+left out.
+
+The SRAM power is taken from the kit's SRAM views: the clock pin energy of
+each combination of ``A_MEN``, ``A_WEN`` and ``A_REN``, the energy of the
+other pins, and the leakage (792 nW typical and 5.2 uW slow per bank SRAM).
+The analysis takes the three control pins as independent, but the wrappers
+enable a macro only for a read or a write and never do both in one cycle,
+so the product of their duties counts only about half of the accesses. The
+script therefore also computes every SRAM in its idle, write and read states
+and weights them by the measured duties, which is exact for these wrappers.
+In R15 the bank SRAMs were enabled in 50.2% of the cycles, 24.9% for writes
+and 25.3% for reads.
+
+The table below gives the power by group with the SRAMs weighted by state.
+These are the figures to budget with.
+
+.. table:: Power by group on the workload (R15)
+
+   ====================  ======  ==========  ===========
+   group                 cells   slow (mW)   typ (mW)
+   ====================  ======  ==========  ===========
+   bank SRAMs            16      66.66       87.54
+   profile SRAMs         2       0.17        0.20
+   registers             7,310   24.72       30.47
+   clock tree            1,775   18.97       23.48
+   combinational logic   83,947  7.00        8.46
+   total                 93,050  117.52      150.16
+   ====================  ======  ==========  ===========
+
+The clock tree holds every buffer whose output is on a clock network, with
+the wire it drives. The flip-flops' own clock pin power is counted with the
+registers. Combinational logic includes the port buffers, hold delay cells
+and antenna cells. Leakage is 0.16 mW at the slow corner and 0.03 mW at the
+typical one. Each tile takes 33.9 mW and the top's own cells 14.7 mW at the
+typical corner, and 26.4 mW and 11.9 mW at the slow corner.
+
+The analysis without the weighting gives 41.65 mW for the bank SRAMs and
+104.08 mW in total at the typical corner (82.80 mW slow). The sign-off figure
+of the top in R15 is 104.47 mW, also typical. It adds the top's own 14.50 mW
+to four times the tile run's 22.49 mW, where the flat analysis gives 22.40 mW
+per tile. The 0.4 mW between the two comes from the tile ports, whose drivers,
+loads and clock slew in the tile run come from its constraints and in the
+flat design from the top. Both sign-off figures share the undercount of the
+SRAM accesses, so they are about 46 mW low.
+
+13. Static IR drop
+==================
+
+The static drop of each level was measured by its sign-off run at the
+typical corner on the workload power, with the straps of the level's own
+pins held at the supply. The table below gives both levels and the sum that
+``make check-ir-total`` forms.
+
+.. table:: Static IR drop, percent of 1.2 V (R15)
+
+   ====  ========  ========  ========  =====
+   rail  tile      top       sum       limit
+   ====  ========  ========  ========  =====
+   VDD   0.0407%   0.0875%   0.1282%   3.0%
+   VSS   0.0463%   0.1092%   0.1555%   3.0%
+   ====  ========  ========  ========  =====
+
+Both runs take the SRAM power from the unweighted analysis of section 12,
+and the top counts each tile at 22.5 mW. Scaled to the weighted power, the
+sum is about 0.22% on ``VSS`` (estimate). With the straps fed only at their
+ends, as in the probe of section 11, the sum on ``VSS`` is about 1.7% at the
+sign-off power and 2.4% at the weighted power (estimate), within the 3%
+limit but above the top's 1.5% share.
+
+14. Software
+============
 
 The profile is written into the shadow bank through the PROFILE window, and
 a write of 1 to ``CONTROL.SWAP`` makes it active at the next group start, or
@@ -74,30 +525,50 @@ at once while idle. Trims, groups, mask, pulse length, zone delay and tile
 number are copied at each group start. A group that must use new settings
 needs them written before the trigger of its firing 0.
 
-8. Hand-off
-===========
+15. Hand-off
+============
 
-``make handoff`` collects the views below into ``build/handoff`` once both
-levels have passed their sign-off runs. The top's GDS holds the tile's
-layout merged in, so it is the flat GDS of the block. Netlists and SPEF are
-those that the sign-off runs wrote.
+``make handoff`` collects the views of both levels into ``build/handoff``
+once both sign-off runs have finished, and reads every file back with the
+tool that uses it. It is the last part of ``make signoff``. The top is
+handed off twice: as the flat stream with the tiles' layout merged in, on
+which DRC and LVS passed, and as a stream of the top alone in which each
+tile is a reference to the empty cell ``mbf_tile``. The file list, with the
+stage that writes each file and the corners and modes that it serves, is in
+``doc/handoff.rst``.
 
-.. table:: Hand-off views
+16. Estimates and known limits
+==============================
 
-   ================  ======================================================
-   level             files
-   ================  ======================================================
-   ``mbf_tile``      LEF abstract, Liberty at slow, typical and fast, GDS,
-                     netlist, SPEF at each corner, ``func.sdc``,
-                     ``shift.sdc``
-   ``vryheid_mbf``   GDS with the tiles merged, netlist, SPEF at each
-                     corner, ``func.sdc``, ``shift.sdc``
-   ================  ======================================================
+The figures below are estimates or rest on a model that is not the final
+one.
 
-The constraints count port budgets from the mean clock arrival at the
-registers, through ``at_mean_arrival`` from the sign-off tool's
-``/opt/signoff/sdc.tcl``. A chip flow without that file must replace each
-such delay by one on the clock with the mean latency that the sign-off
-report gives. The tile port budgets and the worst context of each group
-are in ``doc/budgets.rst``, which is handed off with the interface and
-these notes.
+.. table:: Estimates
+
+   ======================================  ================================================
+   figure                                  basis
+   ======================================  ================================================
+   IR drop at the weighted power           sign-off drop scaled by the power ratio
+   power of the four tiles                 activity of the tile testbench's workload
+   power at every corner                   zero-delay activity, no glitches
+   IR drop of the top                      each tile counted at its own run's 22.5 mW
+   ======================================  ================================================
+
+The following limits are known.
+
+* A copy of the kit's antenna deck that gives no credit for a diode joined
+  only by a higher metal flags three gates inside the tile's south element
+  SRAMs, one in the west SRAM and two in the east one, at cumulative ratios
+  of 214.2, 214.2 and 217.0 against 200 (tile of run R12). The kit's own
+  deck and sign-off pass.
+* Sign-off IR drop does not include the drop along the TopMetal2 straps of
+  the top. Fed at the strap ends only, the top's VSS drop is 1.64% against
+  its 1.5% share (probe, section 11).
+* The sign-off power and IR runs take the SRAM control pins as independent
+  and count only about half of the SRAM accesses (section 12).
+* The tile models are single-valued per corner. Section 10 gives their
+  agreement with flat timing. The reset group lies outside the tolerance by
+  its nature in both modes (the Vryheid-MBF specification, section 11.3), so
+  only flat timing signs it off.
+* Power was computed at the slow and typical corners only. The fast corner,
+  whose SRAM view is at -55 C, was not run.

@@ -638,8 +638,8 @@ is written with ``scan_en`` and ``scan_mode`` free and carries the arcs of
 both. The model's constraints are single values, which the writer takes
 without the timing derates. They are therefore replaced by the constraint of
 the worst derated path from each port, hold at the ideal slew of an undriven
-port and setup at the slew behind ``sg13g2_buf_4`` (``sg13g2_buf_1`` for the
-station commands, which registers drive over long wires).
+port and setup at the slew behind ``sg13g2_buf_4``, the driver of the
+tile's budgets.
 
 ``make flat-timing`` compares, for each tile port group, mode and corner, the
 worst setup and hold slack through the models with flat timing, both taking
@@ -653,7 +653,7 @@ their nature and are judged by flat timing alone:
   2.7 ns low;
 - the reset group in ``shift``, which enters from the ``pclk`` side under a
   maximum delay that ignores clock latency, while the model folds the tile's
-  clock insertion into its constraint and reads setup about 1.1 ns high.
+  clock insertion into its constraint and reads setup up to 1.3 ns high.
 
 12. Memories
 ============

@@ -72,9 +72,9 @@ foreach tile {0 1 2 3} {
 # ----------------------------------------------------------------------------
 
 # Each sign-off run writes the toggle rate (per second) and the duty of every
-# pin of its own level, measured on the workload test of the top testbench.
-# The files are Tcl, not VCD or SAIF, so they are read here as tables. The
-# tile run measures u_tile0 only, and its table is applied to all four tiles.
+# pin of its own level, measured on the workload test of that level's
+# testbench. The files are Tcl, not VCD or SAIF, so they are read here as
+# tables. The tile's table is applied to all four tiles.
 proc read_activity {path} {
   set table [dict create]
   set stream [open $path]

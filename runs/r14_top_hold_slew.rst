@@ -65,4 +65,4 @@ reset hold of one tile 0.101 ns less.
 Commit dbde57a keeps the station registers that drive tile pins to a region
 at the foot of each station, above the tile's north pin corridor, and commit
 18992f1 takes every input's setup constraint of the models behind
-``sg13g2_buf_4``. The release run was built from 18992f1.
+``sg13g2_buf_4``. The release run was built from b5d5f0b, which holds both.

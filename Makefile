@@ -124,7 +124,8 @@ part-handoff:
 #   mkdir -p build/flat/bad && cp build/mbf_tile/views/* build/flat/bad/
 #   python3 -c "import re,sys; p='build/flat/bad/mbf_tile_slow.lib'; t=open(p).read(); \
 #     i=t.index('pin(\"dly_load\")'); j=t.index('setup_rising',i); k=t.index('pin(',j); \
-#     t=t[:j]+re.sub(r'values\(\"([0-9.]+)\"\)',lambda m:'values(\"%.5f\")'%(float(m.group(1))-0.5),t[j:k])+t[k:]; open(p,'w').write(t)"
+#     cut=lambda m:re.sub(r'-?[0-9]+\.[0-9]+',lambda n:'%.5f'%(float(n.group())-0.5),m.group()); \
+#     t=t[:j]+re.sub(r'values\([^;]*\);',cut,t[j:k])+t[k:]; open(p,'w').write(t)"
 #   FLAT_MODE=func FLAT_CORNER=slow TILE_VIEWS=build/flat/bad sta -no_init -exit flow/model_timing.tcl
 #   python3 flow/model_compare.py func slow
 

@@ -635,11 +635,16 @@ The top is laid out and signed off with the tile as its abstract and one
 Liberty model per corner, each written in a session of its own from the
 routed tile and its sign-off parasitics. One model serves both modes, so it
 is written with ``scan_en`` and ``scan_mode`` free and carries the arcs of
-both. The model's constraints are single values, which the writer takes
-without the timing derates. They are therefore replaced by the constraint of
-the worst derated path from each port, hold at the ideal slew of an undriven
-port and setup at the slew behind ``sg13g2_buf_4``, the driver of the
-tile's budgets.
+both. The writer gives each constraint as a single value, taken without the
+timing derates and at the ideal slew of an undriven port, for the clock as
+well as the data. Both slews move a constraint: at the slow corner a data
+slew of 0.7 ns moves it by about 0.3 ns, and the clock slew of 0.063 ns that
+the top delivers to the tiles' clock pins (run R15) by about 0.04 ns. Each
+constraint is therefore replaced by a table over the clock pin's slew
+(0.01 to 0.16 ns) and the data pin's slew (0.01 to 1.2 ns), whose entries
+are the constraint of the worst derated path from the port with both ports
+held at those slews. The clock-to-output arcs are kept as written, so they
+read the outputs up to 0.04 ns early at the slow corner.
 
 ``make flat-timing`` compares, for each tile port group, mode and corner, the
 worst setup and hold slack through the models with flat timing, both taking

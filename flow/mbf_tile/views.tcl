@@ -53,21 +53,30 @@ set model $views/mbf_tile_$corner.lib
 write_timing_model -library_name mbf_tile_$corner $model
 
 # ----------------------------------------------------------------------------
-# On-chip variation in the constraint arcs
+# Constraint arcs: derated, and indexed by the clock and data slews
 # ----------------------------------------------------------------------------
 
 # write_timing_model leaves the timing derates out, so the setup and hold
 # constraints of the inputs came out up to 0.13 ns short of what the tile's
-# own paths need. Each one is replaced by the constraint of the worst derated
-# path from its port: with the port arriving at a, a path of slack s gives
+# own paths need. It also writes each constraint as one value, taken at the
+# ideal slew of an undriven port, for the clock as well as the data.
+#
+# Both slews move the constraints: at the slow corner a data slew of 0.7 ns
+# moved them by about 0.3 ns, and a clock slew of 0.063 ns, which the top
+# delivers to the tiles' clock pins (run R15), by about 0.04 ns. A single
+# value therefore read station-command setup up to 0.092 ns above flat
+# timing and die-input hold up to 0.008 ns above it (run R15).
+#
+# Each constraint is therefore replaced by a table over the clock pin's slew
+# (related_pin_transition) and the data pin's slew
+# (constrained_pin_transition). Each entry is the constraint of the worst
+# derated path from the port, with the clock port and the data ports held at
+# those slews: with the port arriving at a, a path of slack s gives
 # T - u - a - s for setup and a - s - u for hold, u being the uncertainty
 # that the top applies again.
-#
-# A constraint is a single value, taken at one slew of the port. Hold is
-# taken at the ideal slew of an undriven port, and setup behind the budget's
-# sg13g2_buf_4, since the top buffers every net to 0.6 ns. Setup of the
-# station commands behind an sg13g2_buf_1 read up to 0.165 ns below flat
-# timing once it did (run R14).
+set clock_slews {0.01 0.04 0.08 0.16}
+set data_slews  {0.01 0.10 0.20 0.35 0.55 0.80 1.20}
+
 set sdc_text [read [set file [open constraints/mbf_tile/func.sdc]]]
 close $file
 regexp {set_clock_uncertainty -setup ([0-9.]+)} $sdc_text -> setup_uncertainty
@@ -81,62 +90,105 @@ foreach port [all_inputs] {
     }
 }
 
+# constraints: {port check edge} -> list of values, the clock slew outer
+# and the data slew inner
 set constraints {}
-foreach {check delay} {hold min setup max} {
-    if {$check eq "setup"} {
-        set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_ports
-    }
-    foreach port $data_ports {
-        set name   [get_full_name $port]
-        set vertex [lindex [[sta::find_pin $name] vertices] 0]
-        foreach edge {rise fall} {
-            set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
-                -group_path_count 1 -endpoint_path_count 1]
-            if {![llength $ends]} {
-                continue
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach data_slew $data_slews {
+        set_input_transition $data_slew $data_ports
+        foreach {check delay} {hold min setup max} {
+            foreach port $data_ports {
+                set name   [get_full_name $port]
+                set vertex [lindex [[sta::find_pin $name] vertices] 0]
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
+                        -group_path_count 1 -endpoint_path_count 1]
+                    if {![llength $ends]} {
+                        continue
+                    }
+                    set arrival [expr {[[sta::vertex_worst_arrival_path $vertex $delay] arrival] * 1e9}]
+                    set slack   [expr {[[lindex $ends 0] slack] * 1e9}]
+                    if {$check eq "setup"} {
+                        set value [expr {$period - $setup_uncertainty - $arrival - $slack}]
+                    } else {
+                        set value [expr {$arrival - $slack - $hold_uncertainty}]
+                    }
+                    dict lappend constraints [list $name $check $edge] $value
+                }
             }
-            set arrival [expr {[[sta::vertex_worst_arrival_path $vertex $delay] arrival] * 1e9}]
-            set slack   [expr {[[lindex $ends 0] slack] * 1e9}]
-            if {$check eq "setup"} {
-                set value [expr {$period - $setup_uncertainty - $arrival - $slack}]
-            } else {
-                set value [expr {$arrival - $slack - $hold_uncertainty}]
-            }
-            dict set constraints $name $check $edge $value
         }
     }
 }
 
-# Rewrite the scalar constraints pin by pin
+set entries [expr {[llength $clock_slews] * [llength $data_slews]}]
+proc constraint_table {values} {
+    global clock_slews data_slews
+    set rows {}
+    set n [llength $data_slews]
+    for {set i 0} {$i < [llength $clock_slews]} {incr i} {
+        set row [lmap value [lrange $values [expr {$i * $n}] [expr {$i * $n + $n - 1}]] {format %.5f $value}]
+        lappend rows "\"[join $row {, }]\""
+    }
+    return [join $rows ", \\\n            "]
+}
+
+# Rewrite the scalar constraints pin by pin, and add the table's template
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
 set pin ""
 set check ""
-set edge ""
+set header ""
 set replaced 0
+set kept 0
 set out {}
 foreach line $lines {
+    if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+        lappend out "  lu_table_template(tile_constraint) \{"
+        lappend out "    variable_1 : related_pin_transition;"
+        lappend out "    variable_2 : constrained_pin_transition;"
+        lappend out "    index_1(\"[join $clock_slews {, }]\");"
+        lappend out "    index_2(\"[join $data_slews {, }]\");"
+        lappend out "  \}"
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set check ""
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
     } elseif {[regexp {timing_type :} $line]} {
         set check ""
-    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-    } elseif {$check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)} $line -> head old tail]} {
-        if {[dict exists $constraints $pin $check $edge]} {
-            set line [format "%s%.5f%s" $head [dict get $constraints $pin $check $edge] $tail]
-            incr replaced
+    } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+        set header $line
+        continue
+    } elseif {$header ne "" && [regexp {^(\s*)values\("(-?[0-9.]+)"\);} $line -> indent old]} {
+        if {![dict exists $constraints [list $pin $check $edge]]} {
+            lappend out $header $line
+            set header ""
+            incr kept
+            continue
         }
+        set values [dict get $constraints [list $pin $check $edge]]
+        if {[llength $values] != $entries} {
+            error "views: $pin $check $edge has [llength $values] of $entries table entries"
+        }
+        regexp {^(\s*)} $header -> head_indent
+        lappend out "${head_indent}${edge}_constraint(tile_constraint) \{"
+        lappend out "${indent}values([constraint_table $values]);"
+        set header ""
+        incr replaced
+        continue
     }
     lappend out $line
+}
+if {$header ne ""} {
+    error "views: a constraint of $model ends without its values"
 }
 set file [open $model w]
 puts -nonewline $file [join $out \n]
 close $file
-puts "views: $replaced constraints derated in $model"
-if {$replaced == 0} {
-    error "views: no constraint of $model was derated"
+puts "views: $replaced constraints of $model written as slew tables, $kept kept as written"
+if {$replaced == 0 || $kept != 0} {
+    error "views: $replaced constraints replaced and $kept left scalar in $model"
 }
 
 if {$corner eq "slow"} {

@@ -30,7 +30,11 @@ if {![info exists stage_input]} {
   link_design vryheid_mbf
 }
 
-read_sdc constraints/vryheid_mbf/func.sdc
+# A stage reads the functional constraints unless it names others
+if {![info exists top_sdc]} {
+  set top_sdc constraints/vryheid_mbf/func.sdc
+}
+read_sdc $top_sdc
 apply_kit_settings
 
 # The platform's clock wire estimate of 2.49 ohm/um put the top's registers

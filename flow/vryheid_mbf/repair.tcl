@@ -22,6 +22,17 @@ foreach corner {slow fast} {
 }
 report_stage $reports/repair_before.rpt
 
+# Hold under the shift constraints, judged in a session of its own, with the
+# margin that the functional hold repair below keeps
+set margin 0.05
+set ::env(SHIFT_HOLD_MARGIN) $margin
+file delete -force $build/shift_hold.txt
+exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+  -log $build/shift_hold.log [file dirname [info script]]/shift_hold.tcl >@ stdout 2>@ stderr
+if {![file exists $build/shift_hold.txt]} {
+  error "repair: the shift hold session wrote no $build/shift_hold.txt"
+}
+
 set connections {}
 foreach net [$block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -57,7 +68,6 @@ repair_design -slew_margin 15 -cap_margin 15
 # first change, so the delay cells go in by hand, one in front of each
 # endpoint that lacks 0.05 ns of hold at either corner. A tile input takes
 # its antenna cell along to the new net.
-set margin 0.05
 set short  {}
 foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
@@ -66,6 +76,33 @@ foreach corner {slow fast} {
     dict set short [get_full_name $pin] $pin
   }
 }
+
+# The endpoints that lack the margin under the shift constraints come from a
+# session of their own (shift_hold.tcl), since one session holds one mode.
+set shift_added 0
+foreach line [split [read [set file [open $build/shift_hold.txt]]] \n] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    error "repair: unreadable line in $build/shift_hold.txt: $line"
+  }
+  set name [lindex $line 0]
+  set pin  [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "repair: shift hold endpoint $name not found"
+  }
+  puts "repair: shift hold [lindex $line 1] ns at $name"
+  if {![dict exists $short $name]} {
+    dict set short $name $pin
+    incr shift_added
+  }
+}
+close $file
+puts "repair: $shift_added endpoints short of hold in shift only"
 
 set added 0
 dict for {name pin} $short {

@@ -116,7 +116,7 @@ endef
 $(eval $(call top_close_stage,cts,$(TOP_BUILD)/place.odb,cts.odb))
 $(eval $(call top_close_stage,grt,$(TOP_BUILD)/cts.odb,grt.odb))
 $(eval $(call top_close_stage,route,$(TOP_BUILD)/grt.odb,route.odb))
-$(eval $(call top_close_stage,repair,$(TOP_BUILD)/route.odb,repair.odb))
+$(eval $(call top_close_stage,repair,$(TOP_BUILD)/route.odb $(TOP_FLOW)/shift_hold.tcl constraints/vryheid_mbf/shift.sdc,repair.odb))
 $(eval $(call top_close_stage,finish,$(TOP_BUILD)/repair.odb,final.odb))
 
 # ----------------------------------------------------------------------------

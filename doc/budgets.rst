@@ -34,18 +34,18 @@ one.
 
 .. table:: Budgets in ``func``
 
-   ====================  =====  ======  ===================  ======  ===================  ====================
-   ports                 dir    before  worst context (R7)   after   worst context (R10)  worst context (R15)
-   ====================  =====  ======  ===================  ======  ===================  ====================
-   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3     4.637 ns, tile 0
-   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3     4.117 ns, tile 2
-   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0     5.379 ns, tile 0
-   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3     4.969 ns, tile 3
-   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0     **0.675 ns, tile 1**
-   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1     2.426 ns, tile 0
-   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3     4.953 ns, tile 1
-   ``scan_*``            both   40%     no timed path        40%     no timed path        no timed path
-   ====================  =====  ======  ===================  ======  ===================  ====================
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================
+   ports                 dir    before  worst context (R7)   after   worst context (R10)  worst context (R15)   worst context (R17)
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================
+   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3     4.637 ns, tile 0      4.562 ns, tile 3
+   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3     4.117 ns, tile 2      4.117 ns, tile 1
+   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0     5.379 ns, tile 0      5.379 ns, tile 0
+   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3     4.969 ns, tile 3      4.966 ns, tile 3
+   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**
+   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1     2.426 ns, tile 0      2.419 ns, tile 0
+   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1
+   ``scan_*``            both   40%     no timed path        40%     no timed path        no timed path         no timed path
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================
 
 The column of R10 comes from the flat timing of the levels rebuilt with the
 new budgets, in which every group of every tile lay within its budget. The
@@ -55,6 +55,16 @@ commands of three tiles use 0.615 to 0.675 ns of their 0.6 ns budget, and
 every other group lies within its budget. The miss is listed in
 ``signoff/pending`` with the three attempts that brought it down from
 1.025 ns (R13).
+
+The column of R17 comes from the top rebuilt on the same tile with its
+slew-indexed models and hold repair under the shift constraints. The station
+commands of ``u_tile0``, ``u_tile1`` and ``u_tile3`` use 0.634, 0.665 and
+0.613 ns. A fourth attempt, run R18 on a tile whose port buffers were held at
+their pins, brought the group to 0.410 ns at worst, because the commands'
+port buffers had stood up to 638 um inside the tile's north edge and the
+wire to them counted against the top. That tile failed sign-off on two SRAM
+data-input slews, and its tree and the top's missed clock limits, so it was
+not taken (``runs/r17_r18_models_shift_hold.rst``).
 
 Three first estimates were short. The ADC inputs pass a port buffer and the
 wire from the die pin, which the estimate undercounted. The reset fans out
@@ -93,21 +103,21 @@ they keep 40%.
 
 .. table:: Budgets in ``shift``
 
-   ====================  =====  =======  ===================  =======  ===================  ====================
-   ports                 dir    before   worst context (R7)   after    worst context (R10)  worst context (R15)
-   ====================  =====  =======  ===================  =======  ===================  ====================
-   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3    16.737 ns, tile 0
-   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path        no timed path
-   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0    16.479 ns, tile 0
-   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3    16.069 ns, tile 3
-   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0     **0.675 ns, tile 1**
-   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1    18.919 ns, tile 0
-   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3     4.953 ns, tile 1
-   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0    17.466 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================
+   ports                 dir    before   worst context (R7)   after    worst context (R10)  worst context (R15)   worst context (R17)
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================
+   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3    16.737 ns, tile 0     16.662 ns, tile 3
+   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path        no timed path         no timed path
+   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0    16.479 ns, tile 0     16.479 ns, tile 0
+   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3    16.069 ns, tile 3     16.066 ns, tile 3
+   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**
+   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1    18.919 ns, tile 0     18.916 ns, tile 0
+   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1
+   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0    17.466 ns, tile 0     17.466 ns, tile 0
    ``scan_en``,
    ``scan_mode``
-   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0    17.164 ns, tile 0
-   ====================  =====  =======  ===================  =======  ===================  ====================
+   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0    17.164 ns, tile 0     17.139 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================
 
 In shift the die ports carry 40% of the period against the die's mean clock
 arrival, so every group that reaches a die port exceeds 40% at the tile by

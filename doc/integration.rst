@@ -17,6 +17,13 @@ Every figure names the run it comes from. Run R15 is the release build of
 both levels from one clean checkout by ``make signoff``, with the sign-off
 run of each level, flat timing, the clock tree and IR checks and the power
 analysis. In R15 the tile passed sign-off and the top did not (section 8).
+Run R17 kept the R15 tile, wrote its models again with slew-indexed
+constraints and rebuilt the top with hold repair in both modes. Both levels
+pass sign-off there. The pin tables, budgets, flat timing and model
+comparison below come from R17. The clock, power and IR figures come from
+R15; the R17 top differs from it by two cells, and its clock-tree figures
+lie within 4 ps of R15's and its IR drop and power are equal to R15's to
+the stated digits.
 Figures marked as estimates rest on a hand calculation, a typical-only view
 or an abstract model, and section 16 lists them.
 
@@ -35,10 +42,10 @@ DEF (``make pin-table RUN=R15``) and must be written again after every
 rebuild of the top.
 
 .. begin generated pin tables
-.. Written by flow/handoff/pin_table.py from build/vryheid_mbf/final.def (R15). Do not edit by hand.
+.. Written by flow/handoff/pin_table.py from build/vryheid_mbf/final.def (R17). Do not edit by hand.
 
 The die is 7,320.00 x 1,735.02 um with its origin at the south-west corner.
-The tables below were written from the routed top of run R15, and positions
+The tables below were written from the routed top of run R17, and positions
 are pin centres along the edge in um.
 
 .. table:: Signal pins per edge
@@ -256,61 +263,61 @@ from the mean clock arrival at its own registers. Where a tile group meets a
 die port, the tile budget is the die budget plus the port buffer and the wire
 of the top between die pin and tile pin. The table below relates the two in
 ``func``. The worst context is the largest time used outside the tile by any
-of the four instances in the flat timing of run R15, which is always at the
+of the four instances in the flat timing of run R17, which is always at the
 slow corner.
 
 .. table:: Die and tile budgets in func
 
    ====================  =====  ===========  ===========  ===================
-   ports                 dir    die budget   tile budget  worst context (R15)
+   ports                 dir    die budget   tile budget  worst context (R17)
    ====================  =====  ===========  ===========  ===================
-   ``adc_data``          in     3.9 ns       4.7 ns       4.637 ns, tile 0
-   ``tx_code``           out    3.9 ns       4.3 ns       4.117 ns, tile 2
+   ``adc_data``          in     3.9 ns       4.7 ns       4.562 ns, tile 3
+   ``tx_code``           out    3.9 ns       4.3 ns       4.117 ns, tile 1
    ``pt_in_*``           in     4.9 ns       5.5 ns       5.379 ns, tile 0
-   ``pt_out_*``          out    4.9 ns       5.2 ns       4.969 ns, tile 3
+   ``pt_out_*``          out    4.9 ns       5.2 ns       4.966 ns, tile 3
    ``beam_*``            out    4.4 ns       no tile      \-
    ``apb_*``             both   10 ns        no tile      \-
-   ``seq_*``, ``dly_*``  in     no die port  0.6 ns       0.675 ns, tile 1
-   ``rst_n``             in     async        2.7 ns       2.426 ns, tile 0
-   ``sum_*``             out    no die port  5.8 ns       4.953 ns, tile 1
+   ``seq_*``, ``dly_*``  in     no die port  0.6 ns       0.665 ns, tile 1
+   ``rst_n``             in     async        2.7 ns       2.419 ns, tile 0
+   ``sum_*``             out    no die port  5.8 ns       4.944 ns, tile 1
    ====================  =====  ===========  ===========  ===================
 
 Where a tile meets a neighbour tile on ``pt_in_*`` or ``pt_out_*``, it uses
-at most 2.340 ns in R15, so those budgets are set by the end tiles at the
+at most 2.340 ns in R17, so those budgets are set by the end tiles at the
 die edge. The budgets were set once from the first flat timing and are not
 changed again. Their history and the ``shift`` budgets are in the
 Vryheid-MBF tile port budgets.
 
-In R15 the station commands (``seq_*``, ``dly_*``) of ``u_tile0``,
-``u_tile1`` and ``u_tile3`` took 0.644, 0.675 and 0.615 ns outside the tile
+In run R17 the station commands (``seq_*``, ``dly_*``) of ``u_tile0``,
+``u_tile1`` and ``u_tile3`` took 0.634, 0.665 and 0.613 ns outside the tile
 against their 0.6 ns budget, in both modes. The worst is ``dly_code[2]`` of
 ``u_tile1``. These paths keep more than 7 ns of setup slack in flat timing,
 so the miss is against the tile's budget and not against the clock period.
-Every other group of every tile is within its budget. This miss and the
-model comparison of section 10 made ``make flat-timing`` fail.
+Most of it is wire inside the tile: the tile's port buffers for these pins
+stand up to 638 um inside its north edge. Every other group of every tile is
+within its budget. This miss made ``make flat-timing`` fail.
 
-Flat timing of run R15 kept positive setup and hold slack in both modes at
+Flat timing of run R17 kept positive setup and hold slack in both modes at
 both corners. The table below lists the worst slack of the whole block in
 each mode and corner.
 
-.. table:: Flat timing (R15)
+.. table:: Flat timing (R17)
 
    =======  ======  ==========  =========
    mode     corner  setup       hold
    =======  ======  ==========  =========
-   func     slow    +1.321 ns   +0.239 ns
-   func     fast    +3.706 ns   +0.023 ns
-   shift    slow    +16.611 ns  +0.239 ns
-   shift    fast    +21.105 ns  +0.023 ns
+   func     slow    +1.321 ns   +0.236 ns
+   func     fast    +3.707 ns   +0.023 ns
+   shift    slow    +16.586 ns  +0.236 ns
+   shift    fast    +21.096 ns  +0.023 ns
    =======  ======  ==========  =========
 
-The top's own sign-off run of R15, which times the tiles through their
-models and counts the die ports from the mean of the top's registers, missed
-hold in ``shift`` at the fast corner by 0.014 ns at one endpoint, the first
-synchronizer stage behind ``trigger``. Flat timing counts the die ports from
-the mean of all registers, 0.081 ns later at that corner, and reads no hold
-slack below +0.023 ns. The miss is open, and it is the only check that the
-top failed in R15.
+The top repairs hold under the ``shift`` constraints as well as under
+``func``, in a session of its own for each mode. In R15, before that, the top
+missed hold in ``shift`` at the fast corner by 0.014 ns at the first
+synchronizer stage behind ``trigger``, which has no hold check in ``func``.
+In R17 the top's own sign-off run passed, with no hold slack below
++0.038 ns in either mode.
 
 9. Tile models
 ==============
@@ -321,10 +328,15 @@ model times the tile with propagated clocks on the parasitics of the tile's
 sign-off run at that corner, with ``scan_en`` and ``scan_mode`` free, so one
 model serves both modes. The clock port is read without a driver, since the
 writer would count it into every arc. The writer leaves the timing derates
-out of the input constraints, so each of them is replaced by the constraint
-of the worst derated path from its port: hold at the ideal slew of an
-undriven port, setup behind ``sg13g2_buf_4``, the driver of the tile's
-budgets.
+out of the input constraints and takes them at ideal slews, so each of them
+is replaced by a table over the slew at the tile's clock pin (0.01 to
+0.16 ns) and the slew at the data pin (0.01 to 1.2 ns). Each entry is the
+constraint of the worst derated path from the port with both ports held at
+those slews. The top's routed clock reaches the tiles' clock pins at about
+0.06 ns of slew at the slow corner and 0.03 ns at the fast one. The
+clock-to-output arcs are kept as the writer gives them, at the ideal clock
+slew, so they read the outputs up to 0.04 ns early at the slow corner
+(section 10).
 
 .. table:: Tile models
 
@@ -346,15 +358,17 @@ at -40 C, so the fast model pairs cells at -40 C with SRAMs at -55 C.
 ==============================
 
 Against the tolerance of the Vryheid-MBF specification, section 11.3, the
-table below shows every group within it at the fast corner, while at the
-slow corner the models read the station commands (``north``) up to 0.092 ns
-optimistic in setup, ``scan_in`` of one tile 0.054 ns optimistic in setup in
-``shift``, and the ``adc`` and ``pt_in`` inputs of some tiles up to 0.008 ns
-optimistic in hold.
+table below shows every group within it in both modes at both corners (run
+R17). The groups that start at a die port or a station read within 0.010 ns
+of flat timing. The groups that start at a tile's output read setup up to
+0.039 ns above flat timing at the slow corner, because the clock-to-output
+arcs assume an ideal clock slew. In R15, with single-valued constraints,
+eight groups lay outside at the slow corner, the station commands up to
+0.092 ns optimistic in setup.
 
 .. begin generated model comparison
 
-The table below comes from ``make flat-timing`` of run R15 and was written
+The table below comes from ``make flat-timing`` of run R17 and was written
 by ``flow/handoff/model_table.py``. Each figure is the model's slack minus
 the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
 
@@ -363,40 +377,40 @@ the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
    ========  =====  ======  ================  ================  ==========
    group     mode   corner  setup             hold              result
    ========  =====  ======  ================  ================  ==========
-   adc       func   slow    -0.003 to -0.001  +0.002 to +0.006  3 outside
-   tx        func   slow    +0.032 to +0.036  -0.029 to -0.027  within
-   pt_in     func   slow    -0.021 to +0.044  -0.026 to +0.008  1 outside
-   pt_out    func   slow    +0.031 to +0.044  -0.028 to -0.024  within
-   north     func   slow    +0.060 to +0.092  -0.072 to -0.014  4 outside
-   reset     func   slow    -2.525 to -2.489  -0.067 to -0.031  within
-   sum       func   slow    +0.026 to +0.033  -0.029 to -0.027  within
-   adc       func   fast    -0.003 to -0.002  -0.001 to +0.000  within
-   tx        func   fast    +0.011 to +0.016  -0.008 to -0.007  within
-   pt_in     func   fast    -0.006 to +0.011  -0.008 to +0.001  within
-   pt_out    func   fast    +0.008 to +0.011  -0.008 to -0.007  within
-   north     func   fast    +0.019 to +0.031  -0.023 to -0.007  within
-   reset     func   fast    -0.865 to -0.846  -0.036 to -0.015  within
-   sum       func   fast    +0.007 to +0.011  -0.009 to -0.008  within
-   adc       shift  slow    -0.003 to -0.001  +0.002 to +0.006  3 outside
+   adc       func   slow    +0.007 to +0.008  -0.007 to -0.006  within
+   tx        func   slow    +0.031 to +0.036  -0.028 to -0.026  within
+   pt_in     func   slow    +0.006 to +0.039  -0.036 to -0.006  within
+   pt_out    func   slow    +0.031 to +0.039  -0.036 to -0.027  within
+   north     func   slow    +0.006 to +0.007  -0.007 to -0.005  within
+   reset     func   slow    -2.542 to -2.540  -0.010 to -0.008  within
+   sum       func   slow    +0.026 to +0.032  -0.029 to -0.028  within
+   adc       func   fast    +0.003            -0.004 to -0.003  within
+   tx        func   fast    +0.011 to +0.016  -0.007            within
+   pt_in     func   fast    +0.003 to +0.012  -0.011 to -0.003  within
+   pt_out    func   fast    +0.008 to +0.012  -0.011 to -0.007  within
+   north     func   fast    +0.003 to +0.005  -0.004 to -0.003  within
+   reset     func   fast    -0.870 to -0.869  -0.005 to -0.004  within
+   sum       func   fast    +0.007 to +0.010  -0.010 to -0.008  within
+   adc       shift  slow    +0.007 to +0.008  -0.007 to -0.006  within
    tx        shift  slow    \-                \-                model only
-   pt_in     shift  slow    -0.021 to +0.044  -0.026 to +0.008  1 outside
-   pt_out    shift  slow    +0.031 to +0.044  -0.028 to -0.024  within
-   north     shift  slow    +0.059 to +0.092  -0.072 to -0.014  4 outside
-   reset     shift  slow    +1.267 to +1.302  -0.067 to -0.031  within
-   sum       shift  slow    +0.026 to +0.033  -0.029 to -0.027  within
-   scan_in   shift  slow    -0.010 to +0.054  -0.061 to +0.000  1 outside
+   pt_in     shift  slow    +0.006 to +0.039  -0.036 to -0.006  within
+   pt_out    shift  slow    +0.031 to +0.039  -0.036 to -0.027  within
+   north     shift  slow    +0.006 to +0.007  -0.007 to -0.005  within
+   reset     shift  slow    +1.250 to +1.253  -0.010 to -0.009  within
+   sum       shift  slow    +0.026 to +0.032  -0.029 to -0.028  within
+   scan_in   shift  slow    +0.007 to +0.010  -0.010 to -0.008  within
    scan_en   shift  slow    \-                \-                no path
-   scan_out  shift  slow    +0.031 to +0.036  -0.032 to -0.029  within
-   adc       shift  fast    -0.003 to -0.002  -0.001 to +0.000  within
+   scan_out  shift  slow    +0.032 to +0.036  -0.032 to -0.029  within
+   adc       shift  fast    +0.003            -0.004 to -0.003  within
    tx        shift  fast    \-                \-                model only
-   pt_in     shift  fast    -0.006 to +0.011  -0.008 to +0.001  within
-   pt_out    shift  fast    +0.008 to +0.011  -0.008 to -0.007  within
-   north     shift  fast    +0.019 to +0.031  -0.023 to -0.007  within
-   reset     shift  fast    +0.538 to +0.557  -0.036 to -0.015  within
-   sum       shift  fast    +0.007 to +0.011  -0.009 to -0.008  within
-   scan_in   shift  fast    -0.002 to +0.026  -0.034 to -0.005  within
+   pt_in     shift  fast    +0.003 to +0.012  -0.011 to -0.003  within
+   pt_out    shift  fast    +0.008 to +0.012  -0.011 to -0.007  within
+   north     shift  fast    +0.003 to +0.005  -0.004 to -0.003  within
+   reset     shift  fast    +0.532 to +0.534  -0.005 to -0.004  within
+   sum       shift  fast    +0.007 to +0.010  -0.010 to -0.008  within
+   scan_in   shift  fast    +0.004            -0.005 to -0.004  within
    scan_en   shift  fast    \-                \-                no path
-   scan_out  shift  fast    +0.010 to +0.011  -0.011 to -0.009  within
+   scan_out  shift  fast    +0.009 to +0.011  -0.011 to -0.009  within
    ========  =====  ======  ================  ================  ==========
 
 .. end generated model comparison
@@ -566,7 +580,8 @@ The following limits are known.
   its 1.5% share (probe, section 11).
 * The sign-off power and IR runs take the SRAM control pins as independent
   and count only about half of the SRAM accesses (section 12).
-* The tile models are single-valued per corner. Section 10 gives their
+* The tile models' constraints follow the clock and data slews, but their
+  clock-to-output arcs assume an ideal clock slew. Section 10 gives their
   agreement with flat timing. The reset group lies outside the tolerance by
   its nature in both modes (the Vryheid-MBF specification, section 11.3), so
   only flat timing signs it off.

@@ -32,6 +32,8 @@ changed before they were committed.
    R14   vryheid_mbf   42ac636  flat timing   +1.321    0.000    +0.147    \-        \-     north group over budget
    R15   both          b5d5f0b  release       +1.520    0.000    -0.014    0         0      tile 51.88%, top 14,852 cells
    R16   both          b5d5f0b  --release     +1.520    0.000    -0.014    \-        0      tile PASS, top FAIL (hold)
+   R17   vryheid_mbf   19661c5  sign-off      +1.517    0.000    +0.038    0         0      top PASS, 14,854 cells
+   R18   both          3b7a646  sign-off      +1.485    0.000    +0.039    0         0      failed: SRAM slews, port skew
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -40,8 +42,10 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r07_flat_timing_rebudget.rst``, ``r08_tile_rebudget_signoff.rst``,
 ``r09_top_signoff_flat.rst``, which also covers R10,
 ``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst``,
-``r14_top_hold_slew.rst`` and ``r15_release.rst`` (R15 and R16). For R15 and
-R16 the hold column is the top's worst, in shift at the fast corner. From R5 on, timing is
+``r14_top_hold_slew.rst``, ``r15_release.rst`` (R15 and R16) and
+``r17_r18_models_shift_hold.rst`` (R17 and R18). For R15 to R18 the hold
+column is the top's worst, at the fast corner. R18 ran on an experimental
+commit that was not merged; its record describes the change. From R5 on, timing is
 the sign-off run's, with propagated clocks and extracted parasitics. R7 was
 timed with the flat timing script of commit 3addfdc on the outputs of R5
 and R6. The recorded figures of R8 and R9 are in ``signoff.csv``.

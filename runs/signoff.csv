@@ -16,16 +16,16 @@ vryheid_mbf,bench_decode_latency_cycles,13
 vryheid_mbf,bench_passthrough_cycles_max,4
 vryheid_mbf,bench_passthrough_cycles_min,4
 vryheid_mbf,bench_word_interval_cycles,4
-vryheid_mbf,cell_area_um2,242790
+vryheid_mbf,cell_area_um2,242819
 vryheid_mbf,core_area_um2,1.27003e+07
 vryheid_mbf,die_area_um2,1.27003e+07
 vryheid_mbf,excepted_endpoints,1278
 vryheid_mbf,exceptions,16
-vryheid_mbf,hold_slack_ns,-0.014431
+vryheid_mbf,hold_slack_ns,0.038079
 vryheid_mbf,max_delays_ns,69.708
 vryheid_mbf,period_ns,9.708
-vryheid_mbf,power_mw,104.473
-vryheid_mbf,setup_slack_ns,1.52004
+vryheid_mbf,power_mw,104.475
+vryheid_mbf,setup_slack_ns,1.5172
 vryheid_mbf,synth_cells,8235
 vryheid_mbf,timed_endpoints,7957
-vryheid_mbf,wire_length_um,1.53921e+06
+vryheid_mbf,wire_length_um,1.53916e+06

@@ -12,7 +12,7 @@ profile in two 256x32 SRAMs, the summing stations and an APB3 slave.
 
 ![Routed die, flat](doc/images/vryheid_mbf_flat.png)
 
-The picture shows the routed die of the release run R15, drawn from its flat
+The picture shows the routed die of run R17, drawn from its flat
 GDS: the four tiles in a row with their SRAM arrays (purple) in the corners
 and their logic (green) in the central band, the north strip with the
 profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
@@ -20,30 +20,33 @@ profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
 
 ## Status
 
-The design is **not signed off**. In the release run R15 the element tile
-gives SIGNOFF PASS and the top SIGNOFF FAIL, on one hold item, in their whole
-recorded sign-off runs, and `signoff run --release` gives the same verdicts
-(R16). Flat timing, one of the project's own checks, fails on a port budget
-and on the tile models' tolerance. `signoff/pending` lists each open item
-with two weaknesses that probes found:
+Both levels give SIGNOFF PASS in their whole recorded sign-off runs: the
+element tile in the release run R15 and the top in run R17, which kept the
+R15 tile and rebuilt the top on commit 19661c5. The design is **not yet
+complete against its own checks**: flat timing, one of the project's own
+checks, fails on one tile port budget. `signoff/pending` lists it with two
+weaknesses that probes found:
 
 | open item | best figure | cause |
 |---|---|---|
-| top hold in `shift`, fast corner | -0.014 ns, `trigger` into the first stage of its synchronizer | the input has no hold check in `func`, and the top flow repairs hold in `func` only |
-| station command budget (`seq_*`, `dly_*`) | 0.675 ns against 0.6 ns (`u_tile1`), 0.644 and 0.615 ns in `u_tile0` and `u_tile3` | the `dly_code` registers also load the station's own logic and reach the tile pin through a buffer over about 0.14 pF; three attempts brought it down from 1.025 ns |
-| tile models against flat timing | station command setup up to 0.092 ns above flat (tolerance 0.05 ns), die-input hold up to 0.008 ns above (tolerance 0.002 ns) | single-valued input constraints, taken behind `sg13g2_buf_4`, cannot follow the slews of the top's drivers |
+| station command budget (`seq_*`, `dly_*`) | 0.665 ns against 0.6 ns (`u_tile1`), 0.634 and 0.613 ns in `u_tile0` and `u_tile3` (R17) | the tile's port buffers for these pins stand up to 638 um inside its north edge, so that wire counts against the top; holding them at their pins gave 0.410 ns (R18), but that tile failed sign-off on two SRAM input slews and missed clock limits |
 | TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
 | stricter antenna deck (probe) | three gates inside the tile's south SRAMs at 214.2 to 217.0 against 200 | no credit for a diode that only a higher metal joins; the kit's deck passes |
 
-Closed in this release: the tile's core is sized for the routed tile (51.88%
-routed, 51.06% placed), the over-repaired hold on the tile sums is gone (the
-sum group of `u_tile3` uses 4.876 of 5.8 ns), one tile model per corner
-serves both modes and is compared with flat timing, the top's own clock
+Closed since release 1.0: the top's hold in `shift` (the `trigger`
+synchronizer missed by 0.014 ns in R15; the top now repairs hold under the
+shift constraints too), and the tile models' agreement with flat timing
+(their setup and hold constraints are now tables over the clock and data
+slews, and every group lies within the stated tolerance in both modes at both
+corners). Closed in release 1.0: the tile's core is sized for the routed tile
+(51.88% routed, 51.06% placed), the over-repaired hold on the tile sums is
+gone, one tile model per corner serves both modes, the top's own clock
 spread is held to stated limits, and the hand-off set is read back by the
 tools that use it. The RTL is frozen at commit 8d0db63.
 
 The table below gives each target against the measured result, with its run
-(see `runs/runs.rst`). Every figure of R15 and R16 comes from commit b5d5f0b.
+(see `runs/runs.rst`). Every figure of R15 and R16 comes from commit
+b5d5f0b, and every figure of R17 from commit 19661c5, with the tile of R15.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -55,26 +58,26 @@ The table below gives each target against the measured result, with its run
 | line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R15 |
 | mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R15 |
 | tile size (estimate) | about 15,000 cells | 15,480 synthesized, 19,545 routed | R1, R15 |
-| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,852 routed | R1, R15 |
+| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,854 routed | R1, R17 |
 | tile utilization, routed | 51% to 52% | 51.88% (51.06% placed) | R15 |
-| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,565,108 and 12,700,346 um2 | R15 |
-| outline | about 4:1 | 7,320 x 1,735.02 um, 4.22:1 | R15 |
-| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R15 |
-| setup at 103 MHz, slow corner, flat | no negative slack | +1.321 ns | R15 |
-| hold, flat, slow and fast corners | no negative slack | +0.239 ns and +0.023 ns | R15 |
-| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.611 ns, +0.023 ns (fast) | R15 |
-| tile port budgets, four contexts | every group within budget | **station commands over** (0.675 ns against 0.6 ns); every other group within | R15 |
-| tile models against flat timing | within the stated tolerance | **two groups outside** (see above) | R15 |
+| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,565,108 and 12,700,346 um2 | R15, R17 |
+| outline | about 4:1 | 7,320 x 1,735.02 um, 4.22:1 | R17 |
+| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R17 |
+| setup at 103 MHz, slow corner, flat | no negative slack | +1.321 ns | R17 |
+| hold, flat, slow and fast corners | no negative slack | +0.236 ns and +0.023 ns | R17 |
+| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.586 ns, +0.023 ns (fast) | R17 |
+| tile port budgets, four contexts | every group within budget | **station commands over** (0.665 ns against 0.6 ns); every other group within | R17 |
+| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R17 |
 | setup, tile alone, slow corner | no negative slack | +1.301 ns | R15 |
 | hold, tile alone, fast and slow | no negative slack | +0.017 ns and +0.267 ns | R15 |
-| setup, top with tile models, slow | no negative slack | +1.520 ns | R15 |
-| hold, top with tile models, fast | no negative slack | +0.044 ns func, **-0.014** ns shift | R15 |
-| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R15 |
-| static IR drop, tile and top added | at most 3% per rail | VDD 0.128%, VSS 0.156%, with the straps fed along their length | R15 |
-| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.794 ns, 1.331 ns | R15 |
-| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.234 ns, 0.049 ns, 0.344 ns | R15 |
-| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top | R15 |
-| no unknown control output after reset | four-state simulation passes | passes | R15 |
+| setup, top with tile models, slow | no negative slack | +1.517 ns | R17 |
+| hold, top with tile models, fast | no negative slack | +0.038 ns in `func` and in `shift` | R17 |
+| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R15, R17 |
+| static IR drop, tile and top added | at most 3% per rail | VDD 0.128%, VSS 0.156%, with the straps fed along their length | R17 |
+| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.796 ns, 1.331 ns | R17 |
+| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.234 ns, 0.052 ns, 0.345 ns | R17 |
+| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top | R17 |
+| no unknown control output after reset | four-state simulation passes | passes | R17 |
 
 Sign-off times every path with the extracted parasitics of its own level
 and the kit's Liberty views of the SRAMs at each corner. Flat timing reads

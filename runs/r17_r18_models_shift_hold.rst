@@ -146,7 +146,13 @@ slow, +0.064 ns fast hold). It was not taken, for three misses:
 * In the rebuilt top, the two south registers were clocked 0.25 ns after
   the tiles' mean (0.079 ns in R15), so sign-off failed ``port_skew`` at
   ``strobe_q`` (0.633 ns against 0.5 ns). The top's own spread (0.779 ns)
-  and the north strip (0.387 ns) also exceeded their limits.
+  and the north strip (0.387 ns) also exceeded their limits. The top's
+  balance loop ran the same ten steps as in R17, to within 31 ps, so the
+  late pair comes from the register tree that the tree builder made; its
+  cause was not traced.
+
+The branch also holds the SRAM input buffering of ``hold.tcl``
+(commit cb44bae), which was not run.
 
 The stricter antenna probe (``doc/integration.rst``, section 16) found no
 gate over the limit on R18's tile, against three on the R15 tile.

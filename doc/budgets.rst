@@ -63,8 +63,8 @@ commands of ``u_tile0``, ``u_tile1`` and ``u_tile3`` use 0.634, 0.665 and
 their pins, brought the group to 0.410 ns at worst, because the commands'
 port buffers had stood up to 638 um inside the tile's north edge and the
 wire to them counted against the top. That tile failed sign-off on two SRAM
-data-input slews, and its tree and the top's missed clock limits, so it was
-not taken (``runs/r17_r18_models_shift_hold.rst``).
+data-input slews, which R19 fixed, and its tree and the top's missed clock
+limits, so it was not taken (``runs/r17_r18_models_shift_hold.rst``).
 
 Three first estimates were short. The ADC inputs pass a port buffer and the
 wire from the die pin, which the estimate undercounted. The reset fans out

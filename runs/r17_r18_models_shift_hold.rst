@@ -1,6 +1,6 @@
-=====================================
-R17 and R18 models, shift hold, port buffers
-=====================================
+===========================================
+R17 to R19 models, shift hold, port buffers
+===========================================
 
 1. Runs
 =======
@@ -152,7 +152,30 @@ slow, +0.064 ns fast hold). It was not taken, for three misses:
   cause was not traced.
 
 The branch also holds the SRAM input buffering of ``hold.tcl``
-(commit cb44bae), which was not run.
+(commit cb44bae), which run R19 tried (section 5).
+
+The top's clock path to ``strobe_q`` is the same chain of buffers in R17 and
+R18. Its last branch runs 1,450 um from ``clkbuf_5_5_0_clk`` in the north
+strip to one buffer at the die's south edge, without a repeater, so the
+pair's arrival follows how that one wire is routed. A repeated or upper-layer
+route of that branch is the fix to try. The tile's spread of 0.256 ns was not
+traced.
+
+5. R19: the R18 tile with its SRAM inputs buffered
+==================================================
+
+R19 ran the tile of R18 again from its hold stage with commit cb44bae, then
+its whole recorded sign-off run, in the same working tree on 8 threads. The
+hold stage upsized three SRAM drivers and put a buffer beside three others
+(``xor2_1`` and ``xnor2_1``). The tile gave SIGNOFF PASS, with setup
++1.312 ns at the slow corner, hold +0.050 ns, 22.5 mW and 51.82% routed
+utilization (``make check-utilization`` passes). Its views and the top were
+not built again, so its clock spread and the top's clock figures on it are
+not known.
+
+::
+
+   SIGNOFF PASS mbf_tile: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The stricter antenna probe (``doc/integration.rst``, section 16) found no
 gate over the limit on R18's tile, against three on the R15 tile.

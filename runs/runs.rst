@@ -34,6 +34,7 @@ changed before they were committed.
    R16   both          b5d5f0b  --release     +1.520    0.000    -0.014    \-        0      tile PASS, top FAIL (hold)
    R17   vryheid_mbf   19661c5  sign-off      +1.517    0.000    +0.038    0         0      top PASS, 14,854 cells
    R18   both          3b7a646  sign-off      +1.485    0.000    +0.039    0         0      failed: SRAM slews, port skew
+   R19   mbf_tile      cb44bae  sign-off      +1.312    0.000    +0.050    0         0      51.82%, tile PASS (not taken)
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -43,9 +44,10 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r09_top_signoff_flat.rst``, which also covers R10,
 ``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst``,
 ``r14_top_hold_slew.rst``, ``r15_release.rst`` (R15 and R16) and
-``r17_r18_models_shift_hold.rst`` (R17 and R18). For R15 to R18 the hold
-column is the top's worst, at the fast corner. R18 ran on an experimental
-commit that was not merged; its record describes the change. From R5 on, timing is
+``r17_r18_models_shift_hold.rst`` (R17 to R19). For R15 to R18 the hold
+column is the top's worst, at the fast corner. R18 and R19 ran on
+experimental commits that were not merged; their record describes the
+changes. From R5 on, timing is
 the sign-off run's, with propagated clocks and extracted parasitics. R7 was
 timed with the flat timing script of commit 3addfdc on the outputs of R5
 and R6. The recorded figures of R8 and R9 are in ``signoff.csv``.

@@ -29,7 +29,7 @@ weaknesses that probes found:
 
 | open item | best figure | cause |
 |---|---|---|
-| station command budget (`seq_*`, `dly_*`) | 0.665 ns against 0.6 ns (`u_tile1`), 0.634 and 0.613 ns in `u_tile0` and `u_tile3` (R17) | the tile's port buffers for these pins stand up to 638 um inside its north edge, so that wire counts against the top; holding them at their pins gave 0.410 ns (R18), but that tile failed sign-off on two SRAM input slews and missed clock limits |
+| station command budget (`seq_*`, `dly_*`) | 0.665 ns against 0.6 ns (`u_tile1`), 0.634 and 0.613 ns in `u_tile0` and `u_tile3` (R17) | the tile's port buffers for these pins stand up to 638 um inside its north edge, so that wire counts against the top; holding them at their pins gave 0.410 ns (R18), but that tile failed sign-off on two SRAM input slews (fixed in R19, tile SIGNOFF PASS) and missed the tile spread limit, and the top rebuilt on it missed port skew on an unrepeated 1.45 mm clock branch |
 | TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
 | stricter antenna deck (probe) | three gates inside the tile's south SRAMs at 214.2 to 217.0 against 200 | no credit for a diode that only a higher metal joins; the kit's deck passes |
 

@@ -42,22 +42,32 @@ global_route -start_incremental
 # buffer that lies far from its pin read below that on the global route and
 # reached 0.647 ns at sign-off, where the capacitance is scaled by 1.12. A
 # buffer that drives an SRAM input above 85% of the limit on the trial
-# route's wires is therefore upsized to sg13g2_buf_4.
+# route's wires is therefore upsized to sg13g2_buf_4. A logic gate that
+# drives one (an xnor2_1 120 um away reached 0.743 ns) gets a sg13g2_buf_4
+# beside it for that pin alone.
 set upsized 0
+set added   0
 foreach inst [get_cells -hierarchical *u_macro] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
         if {[get_property $pin slew_max] < 0.85 * 0.5952} continue
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
         set cell   [get_cells -of_objects $driver]
-        if {![regexp {^sg13g2_buf_[12]$} [get_property $cell ref_name]]} {
-            puts "Slew left       [get_full_name $pin], driven by [get_property $cell ref_name]"
-            continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_buf_[12]$} $master]} {
+            replace_cell $cell sg13g2_buf_4
+            incr upsized
+        } elseif {[regexp {^sg13g2_buf_} $master]} {
+            puts "Slew left       [get_full_name $pin], driven by $master"
+        } else {
+            set box [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name sram_drive_$added -net_name sram_drive
+            incr added
         }
-        replace_cell $cell sg13g2_buf_4
-        incr upsized
     }
 }
-puts "SRAM drivers    $upsized upsized"
+puts "SRAM drivers    $upsized upsized, $added buffered"
 
 # ----------------------------------------------------------------------------
 # Delay cells
@@ -68,16 +78,22 @@ puts "SRAM drivers    $upsized upsized"
 # front of every endpoint that lacks 0.1 ns of hold at either corner. The
 # margin covers the change from the trial route to the kept one (up to
 # 50 ps seen) and the lower RC at which the fast corner is signed off. New
-# wires carry no parasitics, which leaves the next pass pessimistic.
-set margin 0.10
+# wires carry no parasitics, which leaves the next pass pessimistic. An SRAM
+# data input moved by 0.108 ns from the trial route to sign-off, where the
+# SRAM branch and the register leaves part at the root, so SRAM inputs are
+# held to 0.15 ns.
+set margin      0.10
+set sram_margin 0.15
 set added  0
 for {set pass 1} {$pass <= 4} {incr pass} {
     set short {}
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $sram_margin \
                 -group_path_count 10000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            dict set short [get_full_name $pin] $pin
+            set pin  [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[get_property $path slack] >= $margin && ![string match */u_macro/* $name]} continue
+            dict set short $name $pin
         }
     }
     if {![dict size $short]} break

@@ -64,9 +64,62 @@ if {$slot != [llength $bus]} {
 # neighbour tile or the top sees a small fixed load.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# Global placement draws a port buffer towards its loads, up to 638 um from
+# its pin, and that wire then counts against the top's port budget. Each
+# buffer is held in the row segment nearest its pin until the rest is
+# placed, then legalized with the others.
+set held {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} continue
+
+    set pin_x  [ord::dbu_to_microns [[$bterm getBBox] xCenter]]
+    set pin_y  [ord::dbu_to_microns [[$bterm getBBox] yCenter]]
+    set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set best   ""
+    set reach  0
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set xmin [ord::dbu_to_microns [$box xMin]]
+        set xmax [expr {[ord::dbu_to_microns [$box xMax]] - $width}]
+        set ymin [ord::dbu_to_microns [$box yMin]]
+        set ymax [ord::dbu_to_microns [$box yMax]]
+        set x    [expr {min(max($pin_x - $width / 2, $xmin), $xmax)}]
+        set x    [expr {$xmin + floor(($x - $xmin) / $site_width) * $site_width}]
+        set y    [expr {($ymin + $ymax) / 2}]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $reach} {
+            set best  [list $x $ymin [$row getOrient]]
+            set reach $distance
+        }
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "Port buffers    [llength $held] held at their pins"
+
 # Logic fills about a fifth of the rows, so a target density of 0.6 lets each
 # group pack close to the pins it serves and still leaves room for routing.
 global_placement -timing_driven -routability_driven -density 0.60
+
+# Spare islands over the band between the SRAM pairs, placed while the port
+# buffers are still held so that no island lands on one. Repair and the
+# tree add about a tenth to the cell area, so the islands take 1.1% here.
+source flow/common/spares.tcl
+set spare_share 0.011
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_sram] getHeight]]
+set core [$block getCoreArea]
+add_spares [ord::dbu_to_microns [$core xMin]] [expr {[ord::dbu_to_microns [$core yMin]] + $sram_height}] \
+    [ord::dbu_to_microns [$core xMax]] [expr {[ord::dbu_to_microns [$core yMax]] - $sram_height}]
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization

@@ -35,15 +35,58 @@ clock_tree_synthesis -sink_clustering_enable \
 # eight registers within 60 um, so the register tree's leaves are cut to
 # sg13g2_buf_4 and its inner stages to sg13g2_buf_8, which saves 9,600 um2.
 # The root and the SRAM tree keep sg13g2_buf_16, so the SRAMs stay clocked
-# ahead of the registers and their input hold needs fewer delay cells.
+# ahead of the registers.
+set leaves {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clkbuf_leaf_* $name]} {
         replace_cell $name sg13g2_buf_4
+        lappend leaves $name
     } elseif {[string match clkbuf_*_clk_regs $name] && $name ne "clkbuf_0_clk_regs"} {
         replace_cell $name sg13g2_buf_8
     }
 }
+
+# The tree builder hangs a few registers on the nets of its last inner
+# stage, beside the leaf buffers there, so they lie one stage ahead of the
+# rest (0.13 ns at the slow corner). Each gets a leaf buffer of its own.
+set strays 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_*_clk_regs [[$driver getInst] getName]]
+        || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name clock_stray_$strays -net_name clock_stray_net_$strays
+        [$iterm getNet] setSigType CLOCK
+        incr strays
+    }
+}
+puts "Stray registers $strays given a leaf buffer"
+
+# A leaf sg13g2_buf_4 took from 0.125 to 0.21 ns at the slow corner, the
+# longest on rows of read registers along an SRAM edge. A leaf over
+# 0.16 ns becomes sg13g2_buf_8, which narrows the spread of the registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+proc rise_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e9}]
+}
+set upsized 0
+foreach name $leaves {
+    if {[rise_arrival $name/X] - [rise_arrival $name/A] > 0.16} {
+        replace_cell $name sg13g2_buf_8
+        incr upsized
+    }
+}
+puts "Leaf buffers    $upsized of [llength $leaves] upsized"
 
 estimate_parasitics -placement
 detailed_placement

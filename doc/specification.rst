@@ -554,17 +554,27 @@ In ``shift`` every port has 40% of the 40 ns shift period.
 Each tile has its own ``clk`` tree, rooted at the tile's clock pin in the
 centre of its north edge. The tree builder clusters at most eight sinks per
 leaf buffer, because the kit limits every pin to a fanout of 8. The four
-element SRAMs hang on a separate short branch from the same pin.
+element SRAMs hang on a separate short branch from the same pin. Two steps
+after the tree builder hold the tile's spread. A register that the builder
+left on a net of its last inner stage, one stage ahead of the rest, gets a
+leaf buffer of its own. A leaf ``sg13g2_buf_4`` whose delay exceeds 0.16 ns
+at the slow corner, as on the rows of read registers along an SRAM edge, is
+replaced by ``sg13g2_buf_8``.
 
-At the top, the register tree of the north strip is built by the tree
-builder with the tiles and the profile SRAMs taken off the clock. The tiles
-are then fed by a spine of ``sg13g2_buf_16`` stages along the first row of the
-north strip. The spine starts midway between the clock pins of the outer
-tiles and splits into equal legs of at most 450 um a stage, so that all four
-tiles see the same number of stages and nearly the same wire. Each profile
-SRAM joins the register tree. The tiles' insertion delay comes from their
-timing views, so the top tree is balanced against the latency that the views
-give.
+At the top, the tiles and the registers of ``clk`` have trees of their own,
+both built by the flow rather than by the tree builder. The register tree is
+a binary spine of ``sg13g2_buf_16`` stages of at most 950 um along the north
+strip, from a root at the die's centre to one tap for each sixteenth of the
+die width. Under each tap, two levels of ``sg13g2_buf_8`` drive clusters of
+at most eight sinks, formed by halving the tap's sinks along their longer
+side. Every register and profile SRAM therefore lies the same number of
+stages and nearly the same wire from the root. The tiles are fed by a spine
+of ``sg13g2_buf_16`` stages along the first row of the north strip. It starts
+midway between the clock pins of the outer tiles and splits into equal legs
+of at most 450 um a stage, so that all four tiles see the same number of
+stages and nearly the same wire. The tree builder builds only the ``pclk``
+tree. The tiles' insertion delay comes from their timing views, so the top
+tree is balanced against the latency that the views give.
 
 The tile port budgets were set from flat timing of run R9, in which the
 tiles' registers were clocked 0.30 ns after the top's own at the slow corner
@@ -579,10 +589,14 @@ within 7 ps of extraction.
 
 The two top registers in the south margin row (the ``adc_strobe`` register
 and the last ``tx_fire`` stage) sit at the foot of the channel between tiles
-1 and 2, 1.4 mm from the north strip, and are clocked from the same tree.
-Their clock arrives with the tiles' registers rather than with the strip's,
-which keeps ``tx_fire`` launched with the tiles' ``tx_code``. They are
-therefore held to the tiles' mean and the strip to its own spread.
+1 and 2, 1.4 mm from the north strip. The channel holds no cells, so their
+clock runs as one wire of twice the width and spacing from a buffer at the
+channel's head, driven by the nearest tap, to a leaf buffer in the south
+row. Delay buffers at the head set their arrival midway between the mean of
+the top's own registers and the tiles' mean, averaged over both corners.
+That keeps ``tx_fire`` launched close to the tiles' ``tx_code`` and the pair
+within the sign-off clock check's reach of the top's mean. The pair is held
+to the tiles' mean and the strip to its own spread.
 
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay alone costs no budget. The clock trees are held to the

@@ -81,8 +81,9 @@ part-tile-layout:
 part-tile-signoff:
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) $(SIGNOFF_RECORD)
 
+# The three corners are written in sessions of their own, side by side.
 part-tile-views:
-	$(MAKE) mbf_tile-views
+	$(MAKE) -j3 mbf_tile-views
 
 part-top-layout:
 	$(MAKE) vryheid_mbf-gds vryheid_mbf-gds-top vryheid_mbf-image vryheid_mbf-flat-image
@@ -146,7 +147,7 @@ flat-timing:
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# Power by group and die pin tables
+# Power by group, die pin and spare tables
 # ----------------------------------------------------------------------------
 
 # Fail once: a top sign-off folder without its activity table must stop with
@@ -156,7 +157,7 @@ flat-timing:
 
 POWER_CORNERS := slow typ
 
-.PHONY: power-groups pin-table
+.PHONY: power-groups pin-table spare-table
 
 power-groups:
 	@mkdir -p build/power; failed=""; \
@@ -171,6 +172,20 @@ power-groups:
 pin-table:
 	@test -n "$(RUN)" || { echo "pin-table: give RUN, the run that routed the top"; exit 1; }
 	python3 flow/handoff/pin_table.py --run $(RUN) --update doc/integration.rst
+
+# RUN names the run that routed both levels. The tables are written from
+# build/mbf_tile/final.def and build/vryheid_mbf/final.def.
+# Fail once: a tile DEF with input A of spare_0_nand2 moved from its tie cell
+# onto the rst_n net must stop with "is on net rst_n, which has no
+# sg13g2_tiehi".
+#   mkdir -p build/checks && python3 -c "t = open('build/mbf_tile/final.def').read(); \
+#     t = t.replace(' ( spare_0_nand2 A )', '', 1); \
+#     t = t.replace('\n    - rst_n ( PIN rst_n )', '\n    - rst_n ( PIN rst_n ) ( spare_0_nand2 A )', 1); \
+#     open('build/checks/spare_moved.def', 'w').write(t)"
+#   python3 flow/handoff/spare_table.py --run R20 --tile-def build/checks/spare_moved.def
+spare-table:
+	@test -n "$(RUN)" || { echo "spare-table: give RUN, the run that routed both levels"; exit 1; }
+	python3 flow/handoff/spare_table.py --run $(RUN) --update doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration

@@ -587,3 +587,74 @@ The following limits are known.
   only flat timing signs it off.
 * Power was computed at the slow and typical corners only. The fast corner,
   whose SRAM view is at -55 C, was not run.
+
+17. Spare cells
+===============
+
+Both levels carry spare cells, so that a late functional fix can be made in
+the metal layers alone. The cells stand in islands, and the islands take 1%
+of the level's standard-cell area at the time they are placed, after global
+placement. Repair and the clock tree add cells later, so the share of the
+routed level is lower. The islands lie on an even grid, in the tile over
+the central band between the SRAM pairs and in the top over the north
+strip. Each island is placed at the free row position nearest its grid
+point, clear of the SRAMs, their keep-outs, the channels and the placement
+blockages, and it lies either wholly inside one fence or outside all of
+them.
+
+Every island holds the eight cells listed below, in two abutting rows of
+15.84 um and 13.92 um that cover 112.49 um2. Each instance is named
+``spare_<island>_<kind>`` (for example ``spare_12_nand2``).
+
+.. table:: Cells of one island
+
+   =====  ==============  ============  ============
+   kind   cell            tied high     tied low
+   =====  ==============  ============  ============
+   nand2  sg13g2_nand2_1  A, B          \-
+   nor2   sg13g2_nor2_1   \-            A, B
+   inv    sg13g2_inv_1    \-            A
+   buf    sg13g2_buf_1    \-            A
+   mux2   sg13g2_mux2_1   S             A0, A1
+   flop   sg13g2_dfrbp_1  RESET_B       D
+   tiehi  sg13g2_tiehi    \-            \-
+   tielo  sg13g2_tielo    \-            \-
+   =====  ==============  ============  ============
+
+Every input is tied and every output is left open. The kit limits each
+output to a fanout of 8, so the island has two tie cells of its own, with
+four loads on ``spare_<island>_tiehi`` and seven on ``spare_<island>_tielo``.
+
+The clock pin of the flip-flop is joined to ``clk`` before the clock tree
+is built, so the flip-flop is a sink of the level's tree and a fix can use
+it without a new clock wire. It is a plain ``sg13g2_dfrbp_1`` and not a
+scan flip-flop, so it is on no scan chain, and the floorplan and scan checks
+leave it out of their flip-flop counts.
+
+The cells are placed FIRM. Every spare except the flip-flop is marked
+dont_touch, so that repair, tie fanout repair and legalization leave it as
+placed. The flip-flop is not marked, because the tree builder cannot
+connect the clock pin of a dont_touch cell (ODB-0370). Nothing is driven
+from it, so no repair changes it.
+
+A fix uses a spare in the following steps:
+
+1. Clear dont_touch on each spare that the fix uses, since no pin of a
+   dont_touch cell can be connected or disconnected.
+2. Move the inputs that the fix needs from the island's tie net to the
+   logic nets, and connect the output. Inputs that the fix does not need
+   stay on their tie cell. The flip-flop keeps its clock pin on its leaf of
+   the tree, and its ``RESET_B`` stays high unless the fix needs a reset.
+3. Route the changed nets incrementally (``global_route -start_incremental``
+   to ``-end_incremental``, then ``detailed_route``). No cell is placed,
+   moved or removed, so the base layers do not change.
+
+The tables below are written by ``flow/handoff/spare_table.py`` from the
+routed DEF of both levels (``make spare-table RUN=<run>``) and must be
+written again after every rebuild. The script stops if a level has no spare,
+if an island lacks a kind, if an input is not on the tie cell that the
+table above gives, or if a flip-flop's clock pin is open. A spare that a fix has used no longer
+has its inputs tied, so the tables describe the build before any fix.
+
+.. begin generated spare tables
+.. end generated spare tables

@@ -469,18 +469,22 @@ if {$level eq "vryheid_mbf"} {
 # Scan
 # ============================================================================
 
+# Spare flip-flops are plain cells, kept off the chains
 set flops 0
+set spare_flops 0
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock]} {
+  if {[string match spare_*_flop [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$master isSequential] && ![$master isBlock]} {
     incr flops
     if {[$inst findITerm SCD] ne "NULL"} {
       dict set scan_flops [$inst getName] 0
     }
   }
 }
-item scan_flops [expr {$flops > 0 && [dict size $scan_flops] == $flops}] "[dict size $scan_flops] of $flops flip-flops are scan flip-flops"
+item scan_flops [expr {$flops > 0 && [dict size $scan_flops] == $flops}] "[dict size $scan_flops] of $flops flip-flops are scan flip-flops, $spare_flops spares left out"
 
 # Each chain from its scan_in port through SCD and Q to its scan_out port
 set chains {}

@@ -120,6 +120,19 @@ foreach bterm [$block getBTerms] {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Spare islands over the north strip. The top's cell area grows by about a
+# third after this point, so the islands take 1.3% of it here to stay near
+# 1% of the routed cells.
+source flow/common/spares.tcl
+set spare_share 0.013
+set strip_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mbf_tile"} {
+    set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}]
+  }
+}
+add_spares 0 [expr {$strip_y / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]
+
 # The command, delay and reset nets run up to 3.5 mm along the strip. Without
 # a length bound repair leaves them on one driver with slews near 3 ns.
 estimate_parasitics -placement

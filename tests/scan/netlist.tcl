@@ -60,14 +60,14 @@ proc scan_loads {start} {
     return $loads
 }
 
-# Flip-flop count
+# Flip-flop count, spares left out because they stay off the chains
 set scan_flops 0
 set other_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_sdf* [$master getName]]} {
         incr scan_flops
-    } elseif {[$master isSequential] && ![$master isBlock]} {
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match spare_*_flop [$inst getName]]} {
         incr other_flops
     }
 }

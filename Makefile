@@ -220,6 +220,21 @@ handoff_check = $(2) > $(HANDOFF)/checks/$(1).log 2>&1 \
 #   klayout -b -rd flat=build/vryheid_mbf/final.gds -rd top_alone=build/vryheid_mbf/final_top.gds \
 #     -rd tile=build/handoff_dev/moved.gds -rd lef=build/mbf_tile/views/mbf_tile.lef -r flow/handoff/gds_check.py
 
+# Each constraint copy is timed again without the sign-off file and compared
+# with the sign-off figures of its level, mode and corner.
+# Fail once: the tile's func copy at the slow corner with its reference pin
+# moved to the clock port must miss sign-off by 0.81 ns in setup and 1.31 ns
+# in hold. A fresh copy with its call put back must stop at the read.
+#   sed -i 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_ports clk]|' build/handoff/mbf_tile/mbf_tile_func_slow.sdc
+#   HANDOFF_DIR=build/handoff HANDOFF_LEVEL=mbf_tile HANDOFF_CORNER=slow HANDOFF_MODE=func \
+#     HANDOFF_REPORT=build/signoff/mbf_tile/report.json sta -no_init -exit flow/handoff/timing_views.tcl
+#   sed -i 's|\[list -clock clk -reference_pin \[get_pins {[^}]*}\]\]|[at_mean_arrival clk]|' build/handoff/mbf_tile/mbf_tile_func_slow.sdc
+# The generator must stop on a call that it cannot read.
+#   mkdir -p build/handoff_dev/mbf_tile && sed 's/at_mean_arrival clk/at_mean_arrival {clk}/' \
+#     constraints/mbf_tile/func.sdc > build/handoff_dev/mbf_tile/func.sdc
+#   HANDOFF_DIR=build/handoff HANDOFF_SDC=build/handoff_dev HANDOFF_LEVEL=mbf_tile HANDOFF_MODE=func \
+#     HANDOFF_CORNER=slow openroad -exit -no_init -no_splash flow/handoff/sdc_copies.tcl
+
 handoff: $(HANDOFF_TOP_ALONE)
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/mbf_tile $(HANDOFF)/vryheid_mbf $(HANDOFF)/checks
 	cp $(addprefix $(HANDOFF_TILE_VIEWS)/,mbf_tile.lef mbf_tile_slow.lib mbf_tile_typ.lib mbf_tile_fast.lib) $(HANDOFF)/mbf_tile/
@@ -249,11 +264,17 @@ handoff: $(HANDOFF_TOP_ALONE)
 		openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff/lef_def.tcl)
 	@grep -E '^\[INFO\] ' $(HANDOFF)/checks/lef_def.log
 
-	@echo "handoff: netlists, parasitics and constraints"
+	@echo "handoff: constraint copies, netlists and parasitics"
 	@for level in mbf_tile vryheid_mbf; do \
+		report=$(HANDOFF_TILE_OUT)/report.json; \
+		if [ $$level = vryheid_mbf ]; then report=$(HANDOFF_TOP_OUT)/report.json; fi; \
 		for corner in slow typ fast; do \
 			for mode in func shift; do \
-				$(call handoff_check,timing_$${level}_$${corner}_$${mode},HANDOFF_DIR=$(HANDOFF) \
+				$(call handoff_check,sdc_$${level}_$${mode}_$${corner},HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_SDC) \
+					HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+					openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff/sdc_copies.tcl); \
+				grep -E '^\[INFO\]' $(HANDOFF)/checks/sdc_$${level}_$${mode}_$${corner}.log; \
+				$(call handoff_check,timing_$${level}_$${corner}_$${mode},HANDOFF_DIR=$(HANDOFF) HANDOFF_REPORT=$$report \
 					HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode sta -no_init -exit flow/handoff/timing_views.tcl); \
 				grep -E '^\[INFO\]' $(HANDOFF)/checks/timing_$${level}_$${corner}_$${mode}.log; \
 			done; \

@@ -24,19 +24,20 @@ The files of ``mbf_tile`` are listed below, in ``build/handoff/mbf_tile``.
 
 .. table:: Tile files
 
-   ==============================  ===============  ========================================  ===========================
-   file                            format           made by                                   serves
-   ==============================  ===============  ========================================  ===========================
-   ``mbf_tile.lef``                LEF 5.8          ``make mbf_tile-views``                   every corner and mode
-   ``mbf_tile_slow.lib``           Liberty          ``make mbf_tile-views``                   slow, both modes
-   ``mbf_tile_typ.lib``            Liberty          ``make mbf_tile-views``                   typical, both modes
-   ``mbf_tile_fast.lib``           Liberty          ``make mbf_tile-views``                   fast, both modes
-   ``mbf_tile.gds``                GDSII            ``make mbf_tile-gds``                     layout with kit cells
-   ``mbf_tile.v``                  Verilog netlist  sign-off run of ``mbf_tile``              every corner and mode
-   ``mbf_tile_<corner>.spef``      SPEF             sign-off run of ``mbf_tile``              its corner
-   ``mbf_tile_func.sdc``           SDC              ``constraints/mbf_tile/func.sdc``         ``func``, every corner
-   ``mbf_tile_shift.sdc``          SDC              ``constraints/mbf_tile/shift.sdc``        ``shift``, every corner
-   ==============================  ===============  ========================================  ===========================
+   ====================================  ===============  ========================================  ===========================
+   file                                  format           made by                                   serves
+   ====================================  ===============  ========================================  ===========================
+   ``mbf_tile.lef``                      LEF 5.8          ``make mbf_tile-views``                   every corner and mode
+   ``mbf_tile_slow.lib``                 Liberty          ``make mbf_tile-views``                   slow, both modes
+   ``mbf_tile_typ.lib``                  Liberty          ``make mbf_tile-views``                   typical, both modes
+   ``mbf_tile_fast.lib``                 Liberty          ``make mbf_tile-views``                   fast, both modes
+   ``mbf_tile.gds``                      GDSII            ``make mbf_tile-gds``                     layout with kit cells
+   ``mbf_tile.v``                        Verilog netlist  sign-off run of ``mbf_tile``              every corner and mode
+   ``mbf_tile_<corner>.spef``            SPEF             sign-off run of ``mbf_tile``              its corner
+   ``mbf_tile_func.sdc``                 SDC              ``constraints/mbf_tile/func.sdc``         ``func``, every corner
+   ``mbf_tile_shift.sdc``                SDC              ``constraints/mbf_tile/shift.sdc``        ``shift``, every corner
+   ``mbf_tile_<mode>_<corner>.sdc``      SDC              ``make handoff``                          its mode and corner
+   ====================================  ===============  ========================================  ===========================
 
 The abstract and the timing models are written from the routed tile with its
 extracted parasitics. Each model is a timing model of the tile's ports, with
@@ -49,16 +50,17 @@ The files of ``vryheid_mbf`` are listed below, in ``build/handoff/vryheid_mbf``.
 
 .. table:: Top files
 
-   ==============================  ===============  ========================================  ===========================
-   file                            format           made by                                   serves
-   ==============================  ===============  ========================================  ===========================
-   ``vryheid_mbf.gds``             GDSII            ``make vryheid_mbf-gds``                  flat layout, DRC and LVS
-   ``vryheid_mbf_top.gds``         GDSII            ``make vryheid_mbf-gds-top``              top alone, tile as a cell
-   ``vryheid_mbf.v``               Verilog netlist  sign-off run of ``vryheid_mbf``           every corner and mode
-   ``vryheid_mbf_<corner>.spef``   SPEF             sign-off run of ``vryheid_mbf``           its corner
-   ``vryheid_mbf_func.sdc``        SDC              ``constraints/vryheid_mbf/func.sdc``      ``func``, every corner
-   ``vryheid_mbf_shift.sdc``       SDC              ``constraints/vryheid_mbf/shift.sdc``     ``shift``, every corner
-   ==============================  ===============  ========================================  ===========================
+   ====================================  ===============  ========================================  ===========================
+   file                                  format           made by                                   serves
+   ====================================  ===============  ========================================  ===========================
+   ``vryheid_mbf.gds``                   GDSII            ``make vryheid_mbf-gds``                  flat layout, DRC and LVS
+   ``vryheid_mbf_top.gds``               GDSII            ``make vryheid_mbf-gds-top``              top alone, tile as a cell
+   ``vryheid_mbf.v``                     Verilog netlist  sign-off run of ``vryheid_mbf``           every corner and mode
+   ``vryheid_mbf_<corner>.spef``         SPEF             sign-off run of ``vryheid_mbf``           its corner
+   ``vryheid_mbf_func.sdc``              SDC              ``constraints/vryheid_mbf/func.sdc``      ``func``, every corner
+   ``vryheid_mbf_shift.sdc``             SDC              ``constraints/vryheid_mbf/shift.sdc``     ``shift``, every corner
+   ``vryheid_mbf_<mode>_<corner>.sdc``   SDC              ``make handoff``                          its mode and corner
+   ====================================  ===============  ========================================  ===========================
 
 The flat stream is the one on which DRC and LVS passed. The netlist and the
 parasitics of the top hold its own cells and nets, with the four tiles as
@@ -89,8 +91,13 @@ The documents below are handed off with the views.
    ``budgets.rst``         tile port budgets and worst contexts
    ======================  ==========================================
 
-The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. The
-integration notes, section 8, say how to replace it.
+The project's constraints source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which is not handed off. For each level, mode and corner,
+``flow/handoff/sdc_copies.tcl`` writes a copy in which every call is replaced
+by the clock and the register clock pin that it returns on the handed-off
+netlist and parasitics, so the copy reads without any other Tcl file. A copy
+holds only for the layout that it was generated from, and it leaves the
+clocks ideal, so they must be propagated as sign-off does.
 
 5. Read-back checks
 ===================
@@ -122,8 +129,11 @@ error that a tool prints, and on the conditions below. The logs are kept in
    netlists                OpenSTA     an instance has no library cell, or the tile's ports
                                        differ from its model's pins
    parasitics              OpenSTA     a driver with a load has no parasitics
-   constraints             OpenSTA     an SDC defines no clock, or names an object that does
-                                       not exist
+   constraint copies       OpenROAD    a call to ``at_mean_arrival`` is left, or a reference
+                                       pin cannot be named and found again
+   constraints             OpenSTA     a copy defines no clock, names an object that does
+                                       not exist, or gives a worst setup or hold slack that
+                                       differs from the sign-off run's
    ======================  ==========  ======================================================
 
 OpenSTA reads each level at each corner in each mode, 12 sessions in all. The

@@ -623,7 +623,7 @@ Every island holds the eight cells listed below, in two abutting rows of
 
 Every input is tied and every output is left open. The kit limits each
 output to a fanout of 8, so the island has two tie cells of its own, with
-four loads on ``spare_<island>_tiehi`` and seven on ``spare_<island>_tielo``.
+four loads on ``spare_<island>_tiehi_net`` and seven on ``spare_<island>_tielo_net``.
 
 The clock pin of the flip-flop is joined to ``clk`` before the clock tree
 is built, so the flip-flop is a sink of the level's tree and a fix can use

@@ -188,9 +188,11 @@ proc add_spares {x0 y0 x1 y1} {
                 }
             }
 
+            # A net may not share its tie cell's name, which the netlist
+            # writer would give to both.
             foreach {tie entry} $spare_ties {
                 lassign $entry output loads
-                set net [odb::dbNet_create $block spare_${island}_$tie]
+                set net [odb::dbNet_create $block spare_${island}_${tie}_net]
                 [[dict get $cells $tie] findITerm $output] connect $net
                 foreach {kind pin} $loads {
                     [[dict get $cells $kind] findITerm $pin] connect $net

@@ -4,22 +4,36 @@
 # ============================================================================
 
 # Run as: HANDOFF_DIR=build/handoff HANDOFF_LEVEL=vryheid_mbf HANDOFF_CORNER=slow \
-#   HANDOFF_MODE=func sta -no_init -exit timing_views.tcl
-
-source flow/common/kit.tcl
+#   HANDOFF_MODE=func HANDOFF_REPORT=build/signoff/vryheid_mbf/report.json \
+#   sta -no_init -exit timing_views.tcl
+#
+# The session reads what a receiving team has, the kit's libraries and the
+# hand-off files, and sources no other Tcl file.
 
 set handoff $::env(HANDOFF_DIR)
 set level   $::env(HANDOFF_LEVEL)
 set corner  $::env(HANDOFF_CORNER)
 set mode    $::env(HANDOFF_MODE)
+set report  $::env(HANDOFF_REPORT)
 
-set extracted [lindex [dict get $kit_corner_files $corner] 0]
-set netlist   $handoff/$level/$level.v
-set spef      $handoff/$level/${level}_$extracted.spef
-set sdc       $handoff/$level/${level}_$mode.sdc
-set model     $handoff/mbf_tile/mbf_tile_$corner.lib
+# Liberty endings of standard cells and SRAMs
+switch $corner {
+    slow    { set cell_end slow_1p08V_125C ; set sram_end slow_1p08V_125C }
+    typ     { set cell_end typ_1p20V_25C   ; set sram_end typ_1p20V_25C }
+    fast    { set cell_end fast_1p32V_m40C ; set sram_end fast_1p32V_m55C }
+    default { error "handoff: unknown corner $corner" }
+}
 
-foreach file [list $netlist $spef $sdc $model] {
+set cells   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_end.lib
+set srams   [lmap sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    format %s/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%s_%s.lib $::env(PDK_ROOT) $sram $sram_end
+}]
+set model   $handoff/mbf_tile/mbf_tile_$corner.lib
+set netlist $handoff/$level/$level.v
+set spef    $handoff/$level/${level}_$cell_end.spef
+set sdc     $handoff/$level/${level}_${mode}_$corner.sdc
+
+foreach file [list $cells {*}$srams $model $netlist $spef $sdc $report] {
     if {![file isfile $file]} {
         error "handoff: $file is missing"
     }
@@ -35,11 +49,14 @@ proc fail {message} {
 # Libraries and netlist
 # ----------------------------------------------------------------------------
 
-read_kit_libs {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} [list $corner]
+read_liberty $cells
+foreach sram $srams {
+    read_liberty $sram
+}
 
 # The top links each tile to its timing model. The tile's own session reads
 # the model only to hold its pins against the netlist's ports.
-read_liberty -corner $corner $model
+read_liberty $model
 read_verilog $netlist
 link_design $level
 
@@ -111,15 +128,47 @@ puts "\[INFO\] [file tail $spef]: [regexp -all -line {^\s+\S+$} $annotation] una
 # Constraints
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
+# The copy, like the project's file, leaves the clocks ideal. Sign-off times
+# the routed tree, so they are propagated here.
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 if {![llength $clocks]} {
     fail "[file tail $sdc] defines no clock"
 }
-puts [format "\[INFO\] %s %s %s: clocks %s, worst setup %.3f ns, worst hold %.3f ns" $level $mode $corner $clocks \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts "\[INFO\] [file tail $sdc]: clocks $clocks"
+
+# ----------------------------------------------------------------------------
+# Slack against the sign-off run
+# ----------------------------------------------------------------------------
+
+set stream [open $report]
+set text [read $stream]
+close $stream
+
+# Sign-off timed the same netlist and parasitics against the same reference
+# pins, with the OpenSTA inside OpenROAD, and reports slack to 1e-6 ns, so the
+# figures agree to that digit. The 1 ps allowed covers rounding between the
+# two timer builds.
+set tolerance 0.001
+
+foreach {check side} {setup max hold min} {
+    set figure ${check}_slack_${mode}_${cell_end}_ns
+    set found [regexp -all -inline "\"$figure\": (-?\[0-9.\]+(?:\[eE\]\[-+\]?\[0-9\]+)?)\[,\n\]" $text]
+    if {[llength $found] != 2} {
+        fail "[file tail $report] gives [expr {[llength $found] / 2}] figures $figure, not one"
+        continue
+    }
+    set signoff [lindex $found 1]
+    set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+    set difference [expr {round(($slack - $signoff) * 1e6) / 1e6}]
+    puts [format "\[INFO\] %s %s %s: worst %s %.6f ns, sign-off %.6f ns, difference %.6f ns" \
+        $level $mode $corner $check $slack $signoff $difference]
+    if {abs($difference) > $tolerance} {
+        fail "$level $mode $corner: worst $check slack of [file tail $sdc] is [format %.4f $difference] ns off sign-off"
+    }
+}
 
 if {$failures} {
     error "handoff: $failures read-back failures"

@@ -492,7 +492,7 @@ and east pairs is the only vertical corridor, and every north and south pin
 of the tile lies within its span. The pass-through register sits at the
 centre of the band, and the bus crosses on Metal3 and Metal5.
 
-The routed tile of run R15 is shown below, made by ``make
+The routed tile of run R23 is shown below, made by ``make
 mbf_tile-final-image`` and reduced to 600 pixels with ImageMagick.
 
 .. figure:: images/mbf_tile_final.png

@@ -35,6 +35,10 @@ changed before they were committed.
    R17   vryheid_mbf   19661c5  sign-off      +1.517    0.000    +0.038    0         0      top PASS, 14,854 cells
    R18   both          3b7a646  sign-off      +1.485    0.000    +0.039    0         0      failed: SRAM slews, port skew
    R19   mbf_tile      cb44bae  sign-off      +1.312    0.000    +0.050    0         0      51.82%, tile PASS (not taken)
+   R20   mbf_tile      \-       sign-off      +1.291    0.000    -0.008    0         0      failed: one SRAM input hold
+   R21   mbf_tile      22ed2d6  sign-off      +1.331    0.000    +0.076    0         \-     failed: spare net names
+   R22   vryheid_mbf   22ed2d6  sign-off      +1.458    0.000    +0.004    \-        \-     four groups; port skew 0.162 ns
+   R23   both          b092a18  release       +1.331    0.000    -0.001    0         \-     tile PASS, top hold -1.4 ps
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -44,7 +48,8 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r09_top_signoff_flat.rst``, which also covers R10,
 ``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst``,
 ``r14_top_hold_slew.rst``, ``r15_release.rst`` (R15 and R16) and
-``r17_r18_models_shift_hold.rst`` (R17 to R19). For R15 to R18 the hold
+``r17_r18_models_shift_hold.rst`` (R17 to R19) and
+``r20_r23_release_1_1.rst`` (R20 to R23). For R15 to R18 the hold
 column is the top's worst, at the fast corner. R18 and R19 ran on
 experimental commits that were not merged; their record describes the
 changes. From R5 on, timing is

@@ -1,17 +1,17 @@
 name,figure,value
 mbf_tile,bench_sum_latency_cycles,8
-mbf_tile,cell_area_um2,262362
+mbf_tile,cell_area_um2,267417
 mbf_tile,core_area_um2,2.54061e+06
 mbf_tile,die_area_um2,2.56511e+06
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,4
-mbf_tile,hold_slack_ns,0.016826
+mbf_tile,hold_slack_ns,0.0758
 mbf_tile,period_ns,9.708
-mbf_tile,power_mw,22.4926
-mbf_tile,setup_slack_ns,1.30141
+mbf_tile,power_mw,23.7243
+mbf_tile,setup_slack_ns,1.33114
 mbf_tile,synth_cells,15476
 mbf_tile,timed_endpoints,6750
-mbf_tile,wire_length_um,971480
+mbf_tile,wire_length_um,982857
 vryheid_mbf,bench_decode_latency_cycles,13
 vryheid_mbf,bench_passthrough_cycles_max,4
 vryheid_mbf,bench_passthrough_cycles_min,4

@@ -437,10 +437,13 @@ for routing only and at most 30 um wide.
    die                               about 7,240 x 1,800 um (4.0 to 1)
    ================================  =========================================
 
-The tile's core is sized for the routed tile at 52% utilization, counting
-cells and SRAMs over the core. The floorplan measures the synthesized cells
-and adds the growth of each class of cell that the later stages bring, as
-measured on the routed tile of run R8. The width is fixed by the SRAMs and
+The tile's core is sized for the routed tile at 51.7% utilization, counting
+cells and SRAMs over the core. The specification asks for 52% and sign-off
+accepts 51.0% to 52.0%; sizing for the middle of that window keeps a
+rebuild's spread of about 0.1 point inside it, where sizing for 52% gave
+52.08% in run R23. The floorplan measures the synthesized cells and adds the
+growth of each class of cell that the later stages bring, as measured on the
+routed tile of run R8, with the spares and hold cells measured on run R23. The width is fixed by the SRAMs and
 the vertical corridor between them, so the growth sets the number of rows.
 
 .. table:: Tile growth after synthesis
@@ -451,9 +454,16 @@ the vertical corridor between them, so the growth sets the number of rows.
    scan twins of the flip-flops              measured per flip-flop           21,149
    ties and placement buffers                9.5% of the synthesized cells    19,130
    clock tree, ``sg13g2_buf_8`` and _4       4.42 um2 a register              6,439 [#]_
-   hold delay cells                          2,975 um2 a bank SRAM            11,899
+   hold delay cells                          3,470 um2 a bank SRAM [#]_       11,899
    repair and antenna cells after the tree   1.45% of the synthesized cells   2,913
+   spare islands                             1.1% of the placed cells         none
    ========================================  ===============================  ==========
+
+.. [#] 2,975 um2 a bank SRAM in R8, with SRAM inputs held to 0.10 ns of hold.
+   Run R23 held them to 0.15 ns and placed spare islands, and routed
+   267,417 um2 of cells against an estimate of 262,775 um2 without those two
+   allowances: the spares took about 2,650 um2 and the wider margin about
+   500 um2 a bank.
 
 .. [#] The clock tree of run R8 was built of ``sg13g2_buf_16`` only and took
    16,012 um2. Its leaves drive at most eight registers within 60 um, so they
@@ -462,10 +472,11 @@ the vertical corridor between them, so the growth sets the number of rows.
    and the SRAM branch keep ``sg13g2_buf_16``, which keeps the SRAMs clocked
    ahead of the registers and saves hold delay cells at their inputs.
 
-The floorplan takes the fewest rows that hold the estimate at 52%, which
-gives a core of 1,792.32 x 1,417.50 um inside a 1,800 x 1,425.06 um outline
-(2,565,108 um2, the goal allows 2,600,000 um2). The die follows at 7,320 x
-1,735.02 um (12,700,346 um2, 4.22 to 1, the goal allows 12,840,000 um2). The
+The floorplan takes the fewest rows that hold the estimate at 51.7%, which
+gives a core of 1,792.32 x 1,428.84 um inside a 1,800 x 1,436.40 um outline
+(2,585,520 um2, the goal allows 2,600,000 um2), three rows more than the
+outline of R15 to R23. The die follows at 7,320 x 1,746.36 um
+(12,783,355 um2, 4.19 to 1, the goal allows 12,840,000 um2). The
 routed tile must lie between 51% and 52%, which ``make check-utilization``
 holds, and the placed tile between 51% and 53%, which the floorplan check
 holds.
@@ -597,6 +608,33 @@ the top's own registers and the tiles' mean, averaged over both corners.
 That keeps ``tx_fire`` launched close to the tiles' ``tx_code`` and the pair
 within the sign-off clock check's reach of the top's mean. The pair is held
 to the tiles' mean and the strip to its own spread.
+
+The tree stage balances the strip and the south pair on placement
+estimates, and the routed tree reads differently. In run R23, on sign-off's
+extraction at the slow corner, leaves with one to three sinks and those
+nearest the root came out up to 0.38 ns ahead of the latest station leaves,
+against the strip's limit of 0.35 ns, and the south pair came out at the
+strip's mean, 0.345 ns ahead of the tiles' registers, where the tree stage
+had placed it midway. The routed top is therefore evened out once more by
+an ECO stage (``flow/vryheid_mbf/eco.tcl``), on its own extraction of the
+repaired database:
+
+- a leaf whose earliest register lies more than 0.27 ns ahead of the
+  strip's latest, at the slow corner, gets a ``sg13g2_buf_4`` in front of
+  it, up to three;
+- the south pair's leaf gets ``sg13g2_buf_4`` stages until the pair lies
+  within 0.16 ns of the tiles' registers at the slow corner, stopping before
+  it passes them by 0.12 ns at the fast one;
+- then every endpoint short of 0.03 ns of hold, in either mode at either
+  corner, gets a ``sg13g2_buf_1`` in front of it, or a
+  ``sg13g2_dlygate4sd1_1`` where the buffer is not enough, since most such
+  endpoints are tile inputs whose top wire counts against a port budget;
+  the changed nets are then routed again.
+
+On R23's repaired top, a first version of that stage (a window of 0.30 ns,
+and the pair aimed midway) gave a strip spread of 0.326 ns and a south pair
+0.089 ns from the tiles at the slow corner, 0.151 and 0.013 ns at the fast
+one, with sign-off's parasitics (run R25).
 
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay alone costs no budget. The clock trees are held to the

@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
 
 set site_width   0.48
 set row_height   3.78
-set utilization  0.52
+# The specification asks for 52% and the sign-off limit accepts 51.0% to
+# 52.0% routed. The core is sized for 51.7%, so that the spread between
+# rebuilds (about 0.1 point, from the count of hold and repair cells) stays
+# inside that window. Rows come in steps of 0.27 point.
+set utilization  0.517
 
 # Growth after synthesis by class of cell, from the routed tile of run R8
 # with the clock tree of sg13g2_buf_8 and sg13g2_buf_4 stages. The core is
@@ -65,7 +69,8 @@ set utilization  0.52
 set place_growth   0.095  ;# ties and placement buffers, of the synthesized cells
 set repair_growth  0.0145 ;# repair and antenna cells after the tree, likewise
 set clock_per_sink 4.42   ;# clock tree um2 a register
-set hold_per_bank  2975.0 ;# hold delay cells um2 a bank SRAM
+set hold_per_bank  3470.0 ;# hold delay cells um2 a bank SRAM, at 0.15 ns SRAM-input margin
+set spare_share    0.011  ;# spare islands, of the cell area at placement (place.tcl)
 
 # The gap between the west and east SRAM pairs is the only vertical corridor,
 # so it is sized to hold every north pin at three Metal4 tracks, one pitch
@@ -81,8 +86,14 @@ foreach bterm [$block getBTerms] {
 set gap_width  [expr {($north_pins + 1) * $pin_pitch + 2 * $side_keepout}]
 set core_width [expr {ceil((2 * $sram_width + $gap_width) / $site_width) * $site_width}]
 
+# hold_per_bank was 2975 um2 when the SRAM inputs were held to 0.10 ns and
+# no spares were placed. Run R23 routed 267,417 um2 of cells against an
+# estimate of 262,775 um2: the spare islands took about 2,650 um2 and the
+# wider SRAM hold margin the other 1,990 um2, about 500 um2 a bank.
+set placed_area [expr {$cell_area * (1.0 + $place_growth) + $scan_area}]
 set routed_area [expr {$cell_area * (1.0 + $place_growth + $repair_growth) + $scan_area \
-    + $registers * $clock_per_sink + [llength $banks] * $hold_per_bank}]
+    + $registers * $clock_per_sink + [llength $banks] * $hold_per_bank \
+    + $spare_share * $placed_area}]
 set core_area   [expr {($routed_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set band_height [expr {$core_height - 2 * $sram_height}]

@@ -59,7 +59,9 @@ foreach inst [get_cells -hierarchical *u_macro] {
         } elseif {[regexp {^sg13g2_buf_} $master]} {
             puts "Slew left       [get_full_name $pin], driven by $master"
         } else {
-            set box [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+            # By the database's own instance: a name with escaped brackets
+            # is not found by findInst.
+            set box [[sta::sta_to_db_inst $cell] getBBox]
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
                 -buffer_name sram_drive_$added -net_name sram_drive

@@ -115,3 +115,78 @@ proc route_with_diodes {report} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   }
 }
+
+# ============================================================================
+# Incremental route after an edit of the routed database
+# ============================================================================
+
+# The pins of each net and the place of each cell, before an edit
+proc routed_snapshot {} {
+  global block
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return [list $connections $locations]
+}
+
+# Each net whose pins changed or moved since the snapshot loses its wires,
+# so that the incremental route lays it again. Returns the count.
+proc unroute_changed {snapshot} {
+  global block
+  lassign $snapshot connections locations
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins    [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set changed [expr {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne $pins}]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $locations $name] || [dict get $locations $name] ne [[$iterm getInst] getLocation]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  return $rerouted
+}
+
+# The load pins of a hold cell in front of PIN. A tile input takes its
+# antenna cell along to the new net, since the cell guards the tile's gate.
+proc hold_cell_loads {pin} {
+  set loads [list $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend loads [get_pins [[$other getInst] getName]/A]
+      }
+    }
+  }
+  return $loads
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+# Mean of the rise and fall max_clock_tree_path of the tile's clock pin
+proc tile_insertion {corner} {
+  global tile_views
+  set file [open $tile_views/mbf_tile_$corner.lib]
+  set text [read $file]
+  close $file
+  regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
+    $clock_pin -> rise fall
+  return [expr {($rise + $fall) / 2.0}]
+}

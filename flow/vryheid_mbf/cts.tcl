@@ -387,18 +387,6 @@ foreach entry $strays {
 # Balance
 # ============================================================================
 
-# Mean of the rise and fall max_clock_tree_path of the tile's clock pin
-proc tile_insertion {corner} {
-  global tile_views
-  set file [open $tile_views/mbf_tile_$corner.lib]
-  set text [read $file]
-  close $file
-  regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
-    $clock_pin -> rise fall
-  return [expr {($rise + $fall) / 2.0}]
-}
-
 # Mean clock arrival at the tiles' registers, through the spine
 proc tile_arrival {corner} {
   global tile_clocks

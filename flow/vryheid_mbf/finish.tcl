@@ -3,7 +3,7 @@
 # Final database, netlist and extracted timing of vryheid_mbf
 # ============================================================================
 
-set stage_input build/vryheid_mbf/repair.odb
+set stage_input build/vryheid_mbf/eco.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/closing.tcl

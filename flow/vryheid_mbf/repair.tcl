@@ -33,14 +33,7 @@ if {![file exists $build/shift_hold.txt]} {
   error "repair: the shift hold session wrote no $build/shift_hold.txt"
 }
 
-set connections {}
-foreach net [$block getNets] {
-  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
+set snapshot [routed_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -111,16 +104,7 @@ dict for {name pin} $short {
     puts "repair: hold left at $name, setup slack $setup ns"
     continue
   }
-  set loads [list $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    foreach other [[$iterm getNet] getITerms] {
-      if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-        lappend loads [get_pins [[$other getInst] getName]/A]
-      }
-    }
-  }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads \
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [hold_cell_loads $pin] \
     -buffer_name hold_delay_$added -net_name hold_delay_net_$added
   incr added
 }
@@ -135,24 +119,7 @@ check_placement -verbose
 # ============================================================================
 
 # Each net whose pins changed or moved loses its wires and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set pins    [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set changed [expr {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne $pins}]
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $locations $name] || [dict get $locations $name] ne [[$iterm getInst] getLocation]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+set rerouted [unroute_changed $snapshot]
 puts "repair: $rerouted nets rerouted"
 
 global_route -end_incremental

@@ -12,14 +12,28 @@
 # slack, to shift_hold.txt. The repair stage puts a delay cell in front of
 # each one, as it does for the functional misses.
 
+# The repair stage reads the routed database and its extraction; the hold
+# ECO (eco.tcl) names its own through SHIFT_HOLD_DB, SHIFT_HOLD_SPEF and
+# SHIFT_HOLD_OUT.
 set stage_input build/vryheid_mbf/route.odb
+if {[info exists ::env(SHIFT_HOLD_DB)]} {
+  set stage_input $::env(SHIFT_HOLD_DB)
+}
 set ::clock_tree_built 1
 set top_sdc constraints/vryheid_mbf/shift.sdc
 source [file dirname [info script]]/load.tcl
 set_propagated_clock [all_clocks]
 
+set spef $build/route.spef
+if {[info exists ::env(SHIFT_HOLD_SPEF)]} {
+  set spef $::env(SHIFT_HOLD_SPEF)
+}
+set out $build/shift_hold.txt
+if {[info exists ::env(SHIFT_HOLD_OUT)]} {
+  set out $::env(SHIFT_HOLD_OUT)
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $spef
 }
 
 set margin $::env(SHIFT_HOLD_MARGIN)
@@ -35,7 +49,7 @@ foreach corner {slow fast} {
   }
 }
 
-set file [open $build/shift_hold.txt w]
+set file [open $out w]
 puts $file "# endpoint, worst hold slack in shift (ns), margin $margin ns"
 dict for {name slack} $worst {
   puts $file [format "%s %.4f" $name $slack]

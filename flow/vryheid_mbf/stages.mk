@@ -87,13 +87,14 @@ vryheid_mbf-check: $(TOP_BUILD)/place.odb
 # Clock tree to the routed database
 # ----------------------------------------------------------------------------
 
-.PHONY: vryheid_mbf-cts vryheid_mbf-grt vryheid_mbf-route vryheid_mbf-repair vryheid_mbf-finish \
+.PHONY: vryheid_mbf-cts vryheid_mbf-grt vryheid_mbf-route vryheid_mbf-repair vryheid_mbf-eco vryheid_mbf-finish \
         vryheid_mbf-gds vryheid_mbf-image vryheid_mbf-signoff
 
 vryheid_mbf-cts:     $(TOP_BUILD)/cts.odb
 vryheid_mbf-grt:     $(TOP_BUILD)/grt.odb
 vryheid_mbf-route:   $(TOP_BUILD)/route.odb
 vryheid_mbf-repair:  $(TOP_BUILD)/repair.odb
+vryheid_mbf-eco:     $(TOP_BUILD)/eco.odb
 vryheid_mbf-finish:  $(TOP_BUILD)/final.odb
 vryheid_mbf-gds:     $(TOP_BUILD)/final.gds
 vryheid_mbf-image:   $(TOP_BUILD)/final.png
@@ -117,7 +118,8 @@ $(eval $(call top_close_stage,cts,$(TOP_BUILD)/place.odb,cts.odb))
 $(eval $(call top_close_stage,grt,$(TOP_BUILD)/cts.odb,grt.odb))
 $(eval $(call top_close_stage,route,$(TOP_BUILD)/grt.odb,route.odb))
 $(eval $(call top_close_stage,repair,$(TOP_BUILD)/route.odb $(TOP_FLOW)/shift_hold.tcl constraints/vryheid_mbf/shift.sdc,repair.odb))
-$(eval $(call top_close_stage,finish,$(TOP_BUILD)/repair.odb,final.odb))
+$(eval $(call top_close_stage,eco,$(TOP_BUILD)/repair.odb $(TOP_FLOW)/shift_hold.tcl constraints/vryheid_mbf/shift.sdc,eco.odb))
+$(eval $(call top_close_stage,finish,$(TOP_BUILD)/eco.odb,final.odb))
 
 # ----------------------------------------------------------------------------
 # GDS and picture

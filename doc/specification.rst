@@ -478,8 +478,11 @@ gives a core of 1,792.32 x 1,428.84 um inside a 1,800 x 1,436.40 um outline
 outline of R15 to R23. The die follows at 7,320 x 1,746.36 um
 (12,783,355 um2, 4.19 to 1, the goal allows 12,840,000 um2). The
 routed tile must lie between 51% and 52%, which ``make check-utilization``
-holds, and the placed tile between 51% and 53%, which the floorplan check
-holds.
+holds. The tree, the hold cells and the repair after the tree add about one
+point after placement (0.82 in R15, 0.96 in R24), so the floorplan check
+holds the placed tile between 50% and 52%. It held it between 51% and 53%
+until the core was sized for 51.7% routed; the placed tile of R24 is at
+50.76%.
 
 The areas below were measured on the routed databases of the release run
 R15 by ``make check-utilization``. Cells are standard cells without filler

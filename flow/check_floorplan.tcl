@@ -22,7 +22,12 @@ set die    [$block getDieArea]
 set misses 0
 
 # Targets
-set utilization   {51.0 53.0}
+# The specification's 52% is the routed tile's, which sign-off holds to
+# 51.0% to 52.0% (flow/checks/utilization.tcl). The clock tree, the hold
+# cells and the repair after the tree come after placement and add about a
+# point (0.82 in run R15, 0.96 in R24), so the placed tile is held one point
+# lower. The placed tile of R24, sized for 51.7% routed, is at 50.76%.
+set utilization   {50.0 52.0}
 set channel_max   30.0
 set margin_range  {14.5 16.0}
 set aspect_range  {3.5 4.5}
@@ -303,7 +308,7 @@ if {$level eq "vryheid_mbf"} {
   }
   set percent [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
   item utilization [expr {$percent >= [lindex $utilization 0] && $percent <= [lindex $utilization 1]}] \
-    [format "%.2f%% of the core, target 52 +- 1" $percent]
+    [format "%.2f%% of the core, placed target 50.0 to 52.0" $percent]
 
   # Element SRAMs in the corners: north pair R0, south pair MX
   set srams [insts_of RM_IHPSG13_1P_1024x64_c2_bm_bist]

@@ -44,7 +44,7 @@ early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------
-check-floorplan: vryheid_mbf-check
+check-floorplan: mbf_tile-check vryheid_mbf-check
 
 ci: test fourstate-sim early check-floorplan
 

@@ -14,7 +14,7 @@ TILE_KIT   := flow/common/kit.tcl
 .PHONY: mbf_tile-synth mbf_tile-floorplan mbf_tile-pins mbf_tile-scan \
         mbf_tile-pdn mbf_tile-place mbf_tile-views mbf_tile-image \
         mbf_tile-stitch mbf_tile-cts mbf_tile-grt mbf_tile-hold mbf_tile-route \
-        mbf_tile-final mbf_tile-gds mbf_tile-final-image
+        mbf_tile-final mbf_tile-gds mbf_tile-final-image mbf_tile-check
 
 mbf_tile-synth:     $(TILE_BUILD)/synth.v
 mbf_tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -113,6 +113,10 @@ mbf_tile-final-image:  $(TILE_BUILD)/final.png
 
 $(eval $(call tile_stage,stitch,$(TILE_BUILD)/place.odb constraints/mbf_tile/shift.sdc))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/stitch.odb))
+
+# Floorplan and scan targets, on the placed tile once its chains are stitched
+mbf_tile-check: $(TILE_BUILD)/stitch.odb
+	CHECK_DB=$(TILE_BUILD)/stitch.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 $(eval $(call tile_stage,grt,$(TILE_BUILD)/cts.odb))
 
 # The trial route leaves only its extracted wires, which size the hold

@@ -30,7 +30,7 @@ or an abstract model, and section 16 lists them.
 2. Die pins
 ===========
 
-The die is a 4.22 to 1 rectangle with the four tiles in a row. Signal pins
+The die is a 4.19 to 1 rectangle with the four tiles in a row. Signal pins
 lie on Metal2 along the north and south edges and on Metal3 along the west
 and east edges. Each south pin sits opposite the tile pin that it feeds, so
 the front-end tile under each element tile meets its own group of
@@ -350,7 +350,7 @@ slew, so they read the outputs up to 0.04 ns early at the slow corner
    ``mbf_tile_fast.lib``   ``fast_1p32V_m40C``   ``fast_1p32V_m55C``   both        hold, fast
    ======================  ====================  ====================  ==========  =====================
 
-The abstract outline is 1,800 x 1,425.06 um. It carries the signal pins on
+The abstract outline is 1,800 x 1,436.40 um. It carries the signal pins on
 Metal4 (north and south) and Metal3 (west and east), the supply pins on
 TopMetal1 and obstructions on Metal1 to TopMetal1. The kit has no SRAM view
 at -40 C, so the fast model pairs cells at -40 C with SRAMs at -55 C.

@@ -113,7 +113,18 @@ foreach line [split $annotation \n] {
     if {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
     } else {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            fail "$name, reported without parasitics, is no pin or port of the netlist"
+            incr unannotated
+            continue
+        }
+        # An output left unconnected, as a spare cell's is, has no net and
+        # so no load.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
     }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                       [get_ports -quiet -of_objects $net -filter "direction == output"]]

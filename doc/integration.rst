@@ -42,10 +42,10 @@ DEF (``make pin-table RUN=R15``) and must be written again after every
 rebuild of the top.
 
 .. begin generated pin tables
-.. Written by flow/handoff/pin_table.py from build/vryheid_mbf/final.def (R17). Do not edit by hand.
+.. Written by flow/handoff/pin_table.py from build/vryheid_mbf/final.def (R26). Do not edit by hand.
 
-The die is 7,320.00 x 1,735.02 um with its origin at the south-west corner.
-The tables below were written from the routed top of run R17, and positions
+The die is 7,320.00 x 1,746.36 um with its origin at the south-west corner.
+The tables below were written from the routed top of run R26, and positions
 are pin centres along the edge in um.
 
 .. table:: Signal pins per edge
@@ -76,18 +76,18 @@ Each bus is listed below with its pins in the order of their positions.
    south  Metal2  ``tx_code[23:16]``     8      4,523.04 to 4,667.52  3.36
    south  Metal2  ``adc_data[191:144]``  48     6,312.48 to 6,490.56  3.36
    south  Metal2  ``tx_code[31:24]``     8      6,352.80 to 6,497.28  3.36
-   west   Metal3  ``pt_in_data[63:0]``   64     640.50 to 799.26      2.52
-   west   Metal3  ``pt_in_tile[3:0]``    4      801.78 to 809.34      2.52
-   west   Metal3  ``pt_in_valid``        1      811.86                \-
-   west   Metal3  ``pt_in_parity``       1      814.38                \-
-   east   Metal3  ``pt_out_data[63:0]``  64     640.50 to 799.26      2.52
-   east   Metal3  ``pt_out_tile[3:0]``   4      801.78 to 809.34      2.52
-   east   Metal3  ``pt_out_valid``       1      811.86                \-
-   east   Metal3  ``pt_out_parity``      1      814.38                \-
-   east   Metal3  ``beam_data[63:0]``    64     1,528.80 to 1,634.64  1.68
-   east   Metal3  ``beam_parity``        1      1,636.32              \-
-   east   Metal3  ``beam_tile[3:0]``     4      1,638.00 to 1,643.04  1.68
-   east   Metal3  ``beam_valid``         1      1,644.72              \-
+   west   Metal3  ``pt_in_data[63:0]``   64     646.38 to 805.14      2.52
+   west   Metal3  ``pt_in_tile[3:0]``    4      807.66 to 815.22      2.52
+   west   Metal3  ``pt_in_valid``        1      817.74                \-
+   west   Metal3  ``pt_in_parity``       1      820.26                \-
+   east   Metal3  ``pt_out_data[63:0]``  64     646.38 to 805.14      2.52
+   east   Metal3  ``pt_out_tile[3:0]``   4      807.66 to 815.22      2.52
+   east   Metal3  ``pt_out_valid``       1      817.74                \-
+   east   Metal3  ``pt_out_parity``      1      820.26                \-
+   east   Metal3  ``beam_data[63:0]``    64     1,540.14 to 1,645.98  1.68
+   east   Metal3  ``beam_parity``        1      1,647.66              \-
+   east   Metal3  ``beam_tile[3:0]``     4      1,649.34 to 1,654.38  1.68
+   east   Metal3  ``beam_valid``         1      1,656.06              \-
    north  Metal2  ``pclk``               1      3,045.60              \-
    north  Metal2  ``presetn``            1      3,047.52              \-
    north  Metal2  ``apb_paddr[11:0]``    12     3,049.44 to 3,070.56  1.92
@@ -115,7 +115,7 @@ The supply pins are straps that cross the whole die, as listed below.
    net      layer      direction  straps  width (um)  pitch (um)  centres (um)          extent (um)
    =======  =========  =========  ======  ==========  ==========  ====================  ================
    ``VDD``  TopMetal2  east-west  23      3           75.6        y = 9.00 to 1,672.20  0.00 to 7,320.00
-   ``VSS``  TopMetal2  east-west  23      3           75.6        y = 2.00 to 1,665.20  0.00 to 7,320.00
+   ``VSS``  TopMetal2  east-west  24      3           75.6        y = 2.00 to 1,740.80  0.00 to 7,320.00
    =======  =========  =========  ======  ==========  ==========  ====================  ================
 .. end generated pin tables
 
@@ -264,39 +264,36 @@ from the mean clock arrival at its own registers. Where a tile group meets a
 die port, the tile budget is the die budget plus the port buffer and the wire
 of the top between die pin and tile pin. The table below relates the two in
 ``func``. The worst context is the largest time used outside the tile by any
-of the four instances in the flat timing of run R17, which is always at the
+of the four instances in the flat timing of run R26, which is always at the
 slow corner.
 
 .. table:: Die and tile budgets in func
 
    ====================  =====  ===========  ===========  ===================
-   ports                 dir    die budget   tile budget  worst context (R17)
+   ports                 dir    die budget   tile budget  worst context (R26)
    ====================  =====  ===========  ===========  ===================
-   ``adc_data``          in     3.9 ns       4.7 ns       4.562 ns, tile 3
-   ``tx_code``           out    3.9 ns       4.3 ns       4.117 ns, tile 1
-   ``pt_in_*``           in     4.9 ns       5.5 ns       5.379 ns, tile 0
-   ``pt_out_*``          out    4.9 ns       5.2 ns       4.966 ns, tile 3
+   ``adc_data``          in     3.9 ns       4.7 ns       4.394 ns, tile 1
+   ``tx_code``           out    3.9 ns       4.3 ns       4.138 ns, tile 3
+   ``pt_in_*``           in     4.9 ns       5.5 ns       5.388 ns, tile 0
+   ``pt_out_*``          out    4.9 ns       5.2 ns       5.030 ns, tile 3
    ``beam_*``            out    4.4 ns       no tile      \-
    ``apb_*``             both   10 ns        no tile      \-
-   ``seq_*``, ``dly_*``  in     no die port  0.6 ns       0.665 ns, tile 1
-   ``rst_n``             in     async        2.7 ns       2.419 ns, tile 0
-   ``sum_*``             out    no die port  5.8 ns       4.944 ns, tile 1
+   ``seq_*``, ``dly_*``  in     no die port  0.6 ns       0.469 ns, tile 2
+   ``rst_n``             in     async        2.7 ns       2.387 ns, tile 1
+   ``sum_*``             out    no die port  5.8 ns       3.947 ns, tile 3
    ====================  =====  ===========  ===========  ===================
 
 Where a tile meets a neighbour tile on ``pt_in_*`` or ``pt_out_*``, it uses
-at most 2.340 ns in R17, so those budgets are set by the end tiles at the
+at most 2.301 ns in R26, so those budgets are set by the end tiles at the
 die edge. The budgets were set once from the first flat timing and are not
 changed again. Their history and the ``shift`` budgets are in the
 Vryheid-MBF tile port budgets.
 
-In run R17 the station commands (``seq_*``, ``dly_*``) of ``u_tile0``,
-``u_tile1`` and ``u_tile3`` took 0.634, 0.665 and 0.613 ns outside the tile
-against their 0.6 ns budget, in both modes. The worst is ``dly_code[2]`` of
-``u_tile1``. These paths keep more than 7 ns of setup slack in flat timing,
-so the miss is against the tile's budget and not against the clock period.
-Most of it is wire inside the tile: the tile's port buffers for these pins
-stand up to 638 um inside its north edge. Every other group of every tile is
-within its budget. This miss made ``make flat-timing`` fail.
+In run R26 every group of every tile is within its budget. The station
+commands (``seq_*``, ``dly_*``) take 0.349, 0.385, 0.469 and 0.393 ns of
+their 0.6 ns outside tiles 0 to 3, since the tile holds their port buffers
+at its north edge. In R17, with the buffers up to 638 um inside that edge,
+they took up to 0.665 ns, and ``make flat-timing`` failed on them.
 
 Flat timing of run R17 kept positive setup and hold slack in both modes at
 both corners. The table below lists the worst slack of the whole block in
@@ -360,16 +357,16 @@ at -40 C, so the fast model pairs cells at -40 C with SRAMs at -55 C.
 
 Against the tolerance of the Vryheid-MBF specification, section 11.3, the
 table below shows every group within it in both modes at both corners (run
-R17). The groups that start at a die port or a station read within 0.010 ns
+R26). The groups that start at a die port or a station read within 0.010 ns
 of flat timing. The groups that start at a tile's output read setup up to
-0.039 ns above flat timing at the slow corner, because the clock-to-output
+0.037 ns above flat timing at the slow corner, because the clock-to-output
 arcs assume an ideal clock slew. In R15, with single-valued constraints,
 eight groups lay outside at the slow corner, the station commands up to
 0.092 ns optimistic in setup.
 
 .. begin generated model comparison
 
-The table below comes from ``make flat-timing`` of run R17 and was written
+The table below comes from ``make flat-timing`` of run R26 and was written
 by ``flow/handoff/model_table.py``. Each figure is the model's slack minus
 the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
 
@@ -378,40 +375,40 @@ the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
    ========  =====  ======  ================  ================  ==========
    group     mode   corner  setup             hold              result
    ========  =====  ======  ================  ================  ==========
-   adc       func   slow    +0.007 to +0.008  -0.007 to -0.006  within
-   tx        func   slow    +0.031 to +0.036  -0.028 to -0.026  within
-   pt_in     func   slow    +0.006 to +0.039  -0.036 to -0.006  within
-   pt_out    func   slow    +0.031 to +0.039  -0.036 to -0.027  within
-   north     func   slow    +0.006 to +0.007  -0.007 to -0.005  within
-   reset     func   slow    -2.542 to -2.540  -0.010 to -0.008  within
-   sum       func   slow    +0.026 to +0.032  -0.029 to -0.028  within
-   adc       func   fast    +0.003            -0.004 to -0.003  within
-   tx        func   fast    +0.011 to +0.016  -0.007            within
-   pt_in     func   fast    +0.003 to +0.012  -0.011 to -0.003  within
-   pt_out    func   fast    +0.008 to +0.012  -0.011 to -0.007  within
-   north     func   fast    +0.003 to +0.005  -0.004 to -0.003  within
-   reset     func   fast    -0.870 to -0.869  -0.005 to -0.004  within
-   sum       func   fast    +0.007 to +0.010  -0.010 to -0.008  within
-   adc       shift  slow    +0.007 to +0.008  -0.007 to -0.006  within
+   adc       func   slow    +0.006 to +0.007  -0.006            within
+   tx        func   slow    +0.030 to +0.032  -0.028 to -0.026  within
+   pt_in     func   slow    +0.007 to +0.037  -0.036 to -0.005  within
+   pt_out    func   slow    +0.029 to +0.037  -0.036 to -0.028  within
+   north     func   slow    +0.007 to +0.009  -0.008 to -0.007  within
+   reset     func   slow    -3.257 to -3.256  -0.010 to -0.008  within
+   sum       func   slow    +0.031 to +0.032  -0.029 to -0.027  within
+   adc       func   fast    +0.002 to +0.004  -0.004 to -0.003  within
+   tx        func   fast    +0.009 to +0.012  -0.009 to -0.006  within
+   pt_in     func   fast    +0.003 to +0.013  -0.012 to -0.004  within
+   pt_out    func   fast    +0.007 to +0.013  -0.012 to -0.007  within
+   north     func   fast    +0.003 to +0.004  -0.004 to -0.003  within
+   reset     func   fast    -1.055 to -1.054  -0.005 to -0.003  within
+   sum       func   fast    +0.008 to +0.011  -0.010 to -0.007  within
+   adc       shift  slow    +0.006 to +0.007  -0.006            within
    tx        shift  slow    \-                \-                model only
-   pt_in     shift  slow    +0.006 to +0.039  -0.036 to -0.006  within
-   pt_out    shift  slow    +0.031 to +0.039  -0.036 to -0.027  within
-   north     shift  slow    +0.006 to +0.007  -0.007 to -0.005  within
-   reset     shift  slow    +1.250 to +1.253  -0.010 to -0.009  within
-   sum       shift  slow    +0.026 to +0.032  -0.029 to -0.028  within
-   scan_in   shift  slow    +0.007 to +0.010  -0.010 to -0.008  within
+   pt_in     shift  slow    +0.007 to +0.037  -0.036 to -0.005  within
+   pt_out    shift  slow    +0.029 to +0.037  -0.036 to -0.028  within
+   north     shift  slow    +0.007 to +0.009  -0.007            within
+   reset     shift  slow    +1.232 to +1.234  -0.010 to -0.009  within
+   sum       shift  slow    +0.031 to +0.032  -0.030 to -0.027  within
+   scan_in   shift  slow    +0.007 to +0.009  -0.009 to -0.008  within
    scan_en   shift  slow    \-                \-                no path
-   scan_out  shift  slow    +0.032 to +0.036  -0.032 to -0.029  within
-   adc       shift  fast    +0.003            -0.004 to -0.003  within
+   scan_out  shift  slow    +0.035 to +0.036  -0.031 to -0.030  within
+   adc       shift  fast    +0.002 to +0.004  -0.004 to -0.003  within
    tx        shift  fast    \-                \-                model only
-   pt_in     shift  fast    +0.003 to +0.012  -0.011 to -0.003  within
-   pt_out    shift  fast    +0.008 to +0.012  -0.011 to -0.007  within
-   north     shift  fast    +0.003 to +0.005  -0.004 to -0.003  within
-   reset     shift  fast    +0.532 to +0.534  -0.005 to -0.004  within
-   sum       shift  fast    +0.007 to +0.010  -0.010 to -0.008  within
-   scan_in   shift  fast    +0.004            -0.005 to -0.004  within
+   pt_in     shift  fast    +0.003 to +0.013  -0.012 to -0.004  within
+   pt_out    shift  fast    +0.007 to +0.013  -0.012 to -0.007  within
+   north     shift  fast    +0.003 to +0.004  -0.004 to -0.003  within
+   reset     shift  fast    +0.525 to +0.526  -0.004 to -0.003  within
+   sum       shift  fast    +0.008 to +0.011  -0.010 to -0.007  within
+   scan_in   shift  fast    +0.003 to +0.004  -0.005 to -0.003  within
    scan_en   shift  fast    \-                \-                no path
-   scan_out  shift  fast    +0.009 to +0.011  -0.011 to -0.009  within
+   scan_out  shift  fast    +0.009 to +0.013  -0.012 to -0.009  within
    ========  =====  ======  ================  ================  ==========
 
 .. end generated model comparison
@@ -459,8 +456,8 @@ the same name, two full groups back to back at the shortest firing gap,
 
 The sign-off runs measure the activity themselves. They do not write a VCD or
 SAIF file but a table of the toggle rate and duty of every pin, one for each
-level, and the script applies those rates to the pins. All 278,371 pins of
-the flat design are annotated in run R15. The tile's table serves all four
+level, and the script applies those rates to the pins. All 280,641 pins of
+the flat design are annotated in run R26. The tile's table serves all four
 tiles. The activity comes from a run without cell delays, so glitch power is
 left out.
 
@@ -478,34 +475,37 @@ and 25.3% for reads.
 The table below gives the power by group with the SRAMs weighted by state.
 These are the figures to budget with.
 
-.. table:: Power by group on the workload (R15)
+.. table:: Power by group on the workload (R26)
 
    ====================  ======  ==========  ===========
    group                 cells   slow (mW)   typ (mW)
    ====================  ======  ==========  ===========
    bank SRAMs            16      66.66       87.54
    profile SRAMs         2       0.17        0.20
-   registers             7,310   24.72       30.47
-   clock tree            1,775   18.97       23.48
-   combinational logic   83,947  7.00        8.46
-   total                 93,050  117.52      150.16
+   registers             7,426   25.61       31.44
+   clock tree            1,874   20.23       25.12
+   combinational logic   84,918  7.16        8.64
+   total                 94,236  119.82      152.94
    ====================  ======  ==========  ===========
 
 The clock tree holds every buffer whose output is on a clock network, with
 the wire it drives. The flip-flops' own clock pin power is counted with the
 registers. Combinational logic includes the port buffers, hold delay cells
 and antenna cells. Leakage is 0.16 mW at the slow corner and 0.03 mW at the
-typical one. Each tile takes 33.9 mW and the top's own cells 14.7 mW at the
-typical corner, and 26.4 mW and 11.9 mW at the slow corner.
+typical one. Each tile takes 35.1 mW and the top's own cells 12.5 mW at the
+typical corner, and 27.4 mW and 10.2 mW at the slow corner. In R15 the total
+was 150.16 mW typical: the spare islands, the tile's ``sg13g2_buf_8`` leaves
+and the top's own register tree add about 1.6 mW to the clock tree and the
+registers.
 
 The analysis without the weighting gives 41.65 mW for the bank SRAMs and
-104.08 mW in total at the typical corner (82.80 mW slow). The sign-off figure
-of the top in R15 is 104.47 mW, also typical. It adds the top's own 14.50 mW
-to four times the tile run's 22.49 mW, where the flat analysis gives 22.40 mW
-per tile. The 0.4 mW between the two comes from the tile ports, whose drivers,
+106.86 mW in total at the typical corner (85.10 mW slow). The sign-off figure
+of the tile in R26 is 23.73 mW, typical, where the flat analysis gives
+23.63 mW per tile; the difference comes from the tile ports, whose drivers,
 loads and clock slew in the tile run come from its constraints and in the
-flat design from the top. Both sign-off figures share the undercount of the
-SRAM accesses, so they are about 46 mW low.
+flat design from the top. The sign-off figure of the top in R26 is 107.25 mW, also typical: it adds
+the top's own 12.34 mW to four times the tile run's figure. Both sign-off figures share the
+undercount of the SRAM accesses, so they are about 46 mW low.
 
 13. Static IR drop
 ==================
@@ -515,20 +515,25 @@ typical corner on the workload power, with the straps of the level's own
 pins held at the supply. The table below gives both levels and the sum that
 ``make check-ir-total`` forms.
 
-.. table:: Static IR drop, percent of 1.2 V (R15)
+.. table:: Static IR drop, percent of 1.2 V (R26)
 
    ====  ========  ========  ========  =====
    rail  tile      top       sum       limit
    ====  ========  ========  ========  =====
-   VDD   0.0407%   0.0875%   0.1282%   3.0%
-   VSS   0.0463%   0.1092%   0.1555%   3.0%
+   VDD   0.0603%   0.0779%   0.1383%   3.0%
+   VSS   0.0637%   0.1808%   0.2445%   3.0%
    ====  ========  ========  ========  =====
 
+The top's worst point on ``VSS`` is at the register tree's root buffer
+``clock_spine_0`` at the die centre (2.17 mV), which R15 did not have; R15
+gave a sum of 0.1555% on ``VSS``.
+
 Both runs take the SRAM power from the unweighted analysis of section 12,
-and the top counts each tile at 22.5 mW. Scaled to the weighted power, the
-sum is about 0.22% on ``VSS`` (estimate). With the straps fed only at their
-ends, as in the probe of section 11, the sum on ``VSS`` is about 1.7% at the
-sign-off power and 2.4% at the weighted power (estimate), within the 3%
+and the top counts each tile at 23.7 mW. Scaled to the weighted power, the
+sum is about 0.35% on ``VSS`` (estimate). With the straps fed only at their
+ends, as in the probe of section 11 (on the top of commit b5d5f0b), the sum
+on ``VSS`` was about 1.7% at the sign-off power and 2.4% at the weighted
+power (estimate), within the 3%
 limit but above the top's 1.5% share.
 
 14. Software
@@ -566,7 +571,7 @@ one.
    IR drop at the weighted power           sign-off drop scaled by the power ratio
    power of the four tiles                 activity of the tile testbench's workload
    power at every corner                   zero-delay activity, no glitches
-   IR drop of the top                      each tile counted at its own run's 22.5 mW
+   IR drop of the top                      each tile counted at its own run's 23.7 mW
    ======================================  ================================================
 
 The following limits are known.
@@ -658,9 +663,9 @@ table above gives, or if a flip-flop's clock pin is open. A spare that a fix has
 has its inputs tied, so the tables describe the build before any fix.
 
 .. begin generated spare tables
-.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/vryheid_mbf/final.def (R23). Do not edit by hand.
+.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/vryheid_mbf/final.def (R26). Do not edit by hand.
 
-In run R23 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
+In run R26 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of mbf_tile
 
@@ -731,302 +736,302 @@ In run R23 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with t
    ``spare_7_flop``    7       sg13g2_dfrbp_1  1,678.08  464.94
    ``spare_7_tiehi``   7       sg13g2_tiehi    1,676.16  461.16
    ``spare_7_tielo``   7       sg13g2_tielo    1,676.16  464.94
-   ``spare_8_nand2``   8       sg13g2_nand2_1  109.92    706.86
-   ``spare_8_nor2``    8       sg13g2_nor2_1   111.84    706.86
-   ``spare_8_inv``     8       sg13g2_inv_1    113.76    706.86
-   ``spare_8_mux2``    8       sg13g2_mux2_1   117.12    706.86
-   ``spare_8_buf``     8       sg13g2_buf_1    115.20    706.86
-   ``spare_8_flop``    8       sg13g2_dfrbp_1  109.92    710.64
-   ``spare_8_tiehi``   8       sg13g2_tiehi    108.00    706.86
-   ``spare_8_tielo``   8       sg13g2_tielo    108.00    710.64
-   ``spare_9_nand2``   9       sg13g2_nand2_1  334.08    706.86
-   ``spare_9_nor2``    9       sg13g2_nor2_1   336.00    706.86
-   ``spare_9_inv``     9       sg13g2_inv_1    337.92    706.86
-   ``spare_9_mux2``    9       sg13g2_mux2_1   341.28    706.86
-   ``spare_9_buf``     9       sg13g2_buf_1    339.36    706.86
-   ``spare_9_flop``    9       sg13g2_dfrbp_1  334.08    710.64
-   ``spare_9_tiehi``   9       sg13g2_tiehi    332.16    706.86
-   ``spare_9_tielo``   9       sg13g2_tielo    332.16    710.64
-   ``spare_10_nand2``  10      sg13g2_nand2_1  557.76    706.86
-   ``spare_10_nor2``   10      sg13g2_nor2_1   559.68    706.86
-   ``spare_10_inv``    10      sg13g2_inv_1    561.60    706.86
-   ``spare_10_mux2``   10      sg13g2_mux2_1   564.96    706.86
-   ``spare_10_buf``    10      sg13g2_buf_1    563.04    706.86
-   ``spare_10_flop``   10      sg13g2_dfrbp_1  557.76    710.64
-   ``spare_10_tiehi``  10      sg13g2_tiehi    555.84    706.86
-   ``spare_10_tielo``  10      sg13g2_tielo    555.84    710.64
-   ``spare_11_nand2``  11      sg13g2_nand2_1  781.92    706.86
-   ``spare_11_nor2``   11      sg13g2_nor2_1   783.84    706.86
-   ``spare_11_inv``    11      sg13g2_inv_1    785.76    706.86
-   ``spare_11_mux2``   11      sg13g2_mux2_1   789.12    706.86
-   ``spare_11_buf``    11      sg13g2_buf_1    787.20    706.86
-   ``spare_11_flop``   11      sg13g2_dfrbp_1  781.92    710.64
-   ``spare_11_tiehi``  11      sg13g2_tiehi    780.00    706.86
-   ``spare_11_tielo``  11      sg13g2_tielo    780.00    710.64
-   ``spare_12_nand2``  12      sg13g2_nand2_1  1,006.08  706.86
-   ``spare_12_nor2``   12      sg13g2_nor2_1   1,008.00  706.86
-   ``spare_12_inv``    12      sg13g2_inv_1    1,009.92  706.86
-   ``spare_12_mux2``   12      sg13g2_mux2_1   1,013.28  706.86
-   ``spare_12_buf``    12      sg13g2_buf_1    1,011.36  706.86
-   ``spare_12_flop``   12      sg13g2_dfrbp_1  1,006.08  710.64
-   ``spare_12_tiehi``  12      sg13g2_tiehi    1,004.16  706.86
-   ``spare_12_tielo``  12      sg13g2_tielo    1,004.16  710.64
-   ``spare_13_nand2``  13      sg13g2_nand2_1  1,230.24  706.86
-   ``spare_13_nor2``   13      sg13g2_nor2_1   1,232.16  706.86
-   ``spare_13_inv``    13      sg13g2_inv_1    1,234.08  706.86
-   ``spare_13_mux2``   13      sg13g2_mux2_1   1,237.44  706.86
-   ``spare_13_buf``    13      sg13g2_buf_1    1,235.52  706.86
-   ``spare_13_flop``   13      sg13g2_dfrbp_1  1,230.24  710.64
-   ``spare_13_tiehi``  13      sg13g2_tiehi    1,228.32  706.86
-   ``spare_13_tielo``  13      sg13g2_tielo    1,228.32  710.64
-   ``spare_14_nand2``  14      sg13g2_nand2_1  1,453.92  706.86
-   ``spare_14_nor2``   14      sg13g2_nor2_1   1,455.84  706.86
-   ``spare_14_inv``    14      sg13g2_inv_1    1,457.76  706.86
-   ``spare_14_mux2``   14      sg13g2_mux2_1   1,461.12  706.86
-   ``spare_14_buf``    14      sg13g2_buf_1    1,459.20  706.86
-   ``spare_14_flop``   14      sg13g2_dfrbp_1  1,453.92  710.64
-   ``spare_14_tiehi``  14      sg13g2_tiehi    1,452.00  706.86
-   ``spare_14_tielo``  14      sg13g2_tielo    1,452.00  710.64
-   ``spare_15_nand2``  15      sg13g2_nand2_1  1,678.08  706.86
-   ``spare_15_nor2``   15      sg13g2_nor2_1   1,680.00  706.86
-   ``spare_15_inv``    15      sg13g2_inv_1    1,681.92  706.86
-   ``spare_15_mux2``   15      sg13g2_mux2_1   1,685.28  706.86
-   ``spare_15_buf``    15      sg13g2_buf_1    1,683.36  706.86
-   ``spare_15_flop``   15      sg13g2_dfrbp_1  1,678.08  710.64
-   ``spare_15_tiehi``  15      sg13g2_tiehi    1,676.16  706.86
-   ``spare_15_tielo``  15      sg13g2_tielo    1,676.16  710.64
-   ``spare_16_nand2``  16      sg13g2_nand2_1  109.92    956.34
-   ``spare_16_nor2``   16      sg13g2_nor2_1   111.84    956.34
-   ``spare_16_inv``    16      sg13g2_inv_1    113.76    956.34
-   ``spare_16_mux2``   16      sg13g2_mux2_1   117.12    956.34
-   ``spare_16_buf``    16      sg13g2_buf_1    115.20    956.34
-   ``spare_16_flop``   16      sg13g2_dfrbp_1  109.92    960.12
-   ``spare_16_tiehi``  16      sg13g2_tiehi    108.00    956.34
-   ``spare_16_tielo``  16      sg13g2_tielo    108.00    960.12
-   ``spare_17_nand2``  17      sg13g2_nand2_1  334.08    956.34
-   ``spare_17_nor2``   17      sg13g2_nor2_1   336.00    956.34
-   ``spare_17_inv``    17      sg13g2_inv_1    337.92    956.34
-   ``spare_17_mux2``   17      sg13g2_mux2_1   341.28    956.34
-   ``spare_17_buf``    17      sg13g2_buf_1    339.36    956.34
-   ``spare_17_flop``   17      sg13g2_dfrbp_1  334.08    960.12
-   ``spare_17_tiehi``  17      sg13g2_tiehi    332.16    956.34
-   ``spare_17_tielo``  17      sg13g2_tielo    332.16    960.12
-   ``spare_18_nand2``  18      sg13g2_nand2_1  557.76    956.34
-   ``spare_18_nor2``   18      sg13g2_nor2_1   559.68    956.34
-   ``spare_18_inv``    18      sg13g2_inv_1    561.60    956.34
-   ``spare_18_mux2``   18      sg13g2_mux2_1   564.96    956.34
-   ``spare_18_buf``    18      sg13g2_buf_1    563.04    956.34
-   ``spare_18_flop``   18      sg13g2_dfrbp_1  557.76    960.12
-   ``spare_18_tiehi``  18      sg13g2_tiehi    555.84    956.34
-   ``spare_18_tielo``  18      sg13g2_tielo    555.84    960.12
-   ``spare_19_nand2``  19      sg13g2_nand2_1  781.92    956.34
-   ``spare_19_nor2``   19      sg13g2_nor2_1   783.84    956.34
-   ``spare_19_inv``    19      sg13g2_inv_1    785.76    956.34
-   ``spare_19_mux2``   19      sg13g2_mux2_1   789.12    956.34
-   ``spare_19_buf``    19      sg13g2_buf_1    787.20    956.34
-   ``spare_19_flop``   19      sg13g2_dfrbp_1  781.92    960.12
-   ``spare_19_tiehi``  19      sg13g2_tiehi    780.00    956.34
-   ``spare_19_tielo``  19      sg13g2_tielo    780.00    960.12
-   ``spare_20_nand2``  20      sg13g2_nand2_1  1,006.08  956.34
-   ``spare_20_nor2``   20      sg13g2_nor2_1   1,008.00  956.34
-   ``spare_20_inv``    20      sg13g2_inv_1    1,009.92  956.34
-   ``spare_20_mux2``   20      sg13g2_mux2_1   1,013.28  956.34
-   ``spare_20_buf``    20      sg13g2_buf_1    1,011.36  956.34
-   ``spare_20_flop``   20      sg13g2_dfrbp_1  1,006.08  960.12
-   ``spare_20_tiehi``  20      sg13g2_tiehi    1,004.16  956.34
-   ``spare_20_tielo``  20      sg13g2_tielo    1,004.16  960.12
-   ``spare_21_nand2``  21      sg13g2_nand2_1  1,230.24  956.34
-   ``spare_21_nor2``   21      sg13g2_nor2_1   1,232.16  956.34
-   ``spare_21_inv``    21      sg13g2_inv_1    1,234.08  956.34
-   ``spare_21_mux2``   21      sg13g2_mux2_1   1,237.44  956.34
-   ``spare_21_buf``    21      sg13g2_buf_1    1,235.52  956.34
-   ``spare_21_flop``   21      sg13g2_dfrbp_1  1,230.24  960.12
-   ``spare_21_tiehi``  21      sg13g2_tiehi    1,228.32  956.34
-   ``spare_21_tielo``  21      sg13g2_tielo    1,228.32  960.12
-   ``spare_22_nand2``  22      sg13g2_nand2_1  1,453.92  956.34
-   ``spare_22_nor2``   22      sg13g2_nor2_1   1,455.84  956.34
-   ``spare_22_inv``    22      sg13g2_inv_1    1,457.76  956.34
-   ``spare_22_mux2``   22      sg13g2_mux2_1   1,461.12  956.34
-   ``spare_22_buf``    22      sg13g2_buf_1    1,459.20  956.34
-   ``spare_22_flop``   22      sg13g2_dfrbp_1  1,453.92  960.12
-   ``spare_22_tiehi``  22      sg13g2_tiehi    1,452.00  956.34
-   ``spare_22_tielo``  22      sg13g2_tielo    1,452.00  960.12
-   ``spare_23_nand2``  23      sg13g2_nand2_1  1,678.08  956.34
-   ``spare_23_nor2``   23      sg13g2_nor2_1   1,680.00  956.34
-   ``spare_23_inv``    23      sg13g2_inv_1    1,681.92  956.34
-   ``spare_23_mux2``   23      sg13g2_mux2_1   1,685.28  956.34
-   ``spare_23_buf``    23      sg13g2_buf_1    1,683.36  956.34
-   ``spare_23_flop``   23      sg13g2_dfrbp_1  1,678.08  960.12
-   ``spare_23_tiehi``  23      sg13g2_tiehi    1,676.16  956.34
-   ``spare_23_tielo``  23      sg13g2_tielo    1,676.16  960.12
+   ``spare_8_nand2``   8       sg13g2_nand2_1  109.92    714.42
+   ``spare_8_nor2``    8       sg13g2_nor2_1   111.84    714.42
+   ``spare_8_inv``     8       sg13g2_inv_1    113.76    714.42
+   ``spare_8_mux2``    8       sg13g2_mux2_1   117.12    714.42
+   ``spare_8_buf``     8       sg13g2_buf_1    115.20    714.42
+   ``spare_8_flop``    8       sg13g2_dfrbp_1  109.92    718.20
+   ``spare_8_tiehi``   8       sg13g2_tiehi    108.00    714.42
+   ``spare_8_tielo``   8       sg13g2_tielo    108.00    718.20
+   ``spare_9_nand2``   9       sg13g2_nand2_1  334.08    714.42
+   ``spare_9_nor2``    9       sg13g2_nor2_1   336.00    714.42
+   ``spare_9_inv``     9       sg13g2_inv_1    337.92    714.42
+   ``spare_9_mux2``    9       sg13g2_mux2_1   341.28    714.42
+   ``spare_9_buf``     9       sg13g2_buf_1    339.36    714.42
+   ``spare_9_flop``    9       sg13g2_dfrbp_1  334.08    718.20
+   ``spare_9_tiehi``   9       sg13g2_tiehi    332.16    714.42
+   ``spare_9_tielo``   9       sg13g2_tielo    332.16    718.20
+   ``spare_10_nand2``  10      sg13g2_nand2_1  557.76    714.42
+   ``spare_10_nor2``   10      sg13g2_nor2_1   559.68    714.42
+   ``spare_10_inv``    10      sg13g2_inv_1    561.60    714.42
+   ``spare_10_mux2``   10      sg13g2_mux2_1   564.96    714.42
+   ``spare_10_buf``    10      sg13g2_buf_1    563.04    714.42
+   ``spare_10_flop``   10      sg13g2_dfrbp_1  557.76    718.20
+   ``spare_10_tiehi``  10      sg13g2_tiehi    555.84    714.42
+   ``spare_10_tielo``  10      sg13g2_tielo    555.84    718.20
+   ``spare_11_nand2``  11      sg13g2_nand2_1  781.92    714.42
+   ``spare_11_nor2``   11      sg13g2_nor2_1   783.84    714.42
+   ``spare_11_inv``    11      sg13g2_inv_1    785.76    714.42
+   ``spare_11_mux2``   11      sg13g2_mux2_1   789.12    714.42
+   ``spare_11_buf``    11      sg13g2_buf_1    787.20    714.42
+   ``spare_11_flop``   11      sg13g2_dfrbp_1  781.92    718.20
+   ``spare_11_tiehi``  11      sg13g2_tiehi    780.00    714.42
+   ``spare_11_tielo``  11      sg13g2_tielo    780.00    718.20
+   ``spare_12_nand2``  12      sg13g2_nand2_1  1,006.08  714.42
+   ``spare_12_nor2``   12      sg13g2_nor2_1   1,008.00  714.42
+   ``spare_12_inv``    12      sg13g2_inv_1    1,009.92  714.42
+   ``spare_12_mux2``   12      sg13g2_mux2_1   1,013.28  714.42
+   ``spare_12_buf``    12      sg13g2_buf_1    1,011.36  714.42
+   ``spare_12_flop``   12      sg13g2_dfrbp_1  1,006.08  718.20
+   ``spare_12_tiehi``  12      sg13g2_tiehi    1,004.16  714.42
+   ``spare_12_tielo``  12      sg13g2_tielo    1,004.16  718.20
+   ``spare_13_nand2``  13      sg13g2_nand2_1  1,230.24  714.42
+   ``spare_13_nor2``   13      sg13g2_nor2_1   1,232.16  714.42
+   ``spare_13_inv``    13      sg13g2_inv_1    1,234.08  714.42
+   ``spare_13_mux2``   13      sg13g2_mux2_1   1,237.44  714.42
+   ``spare_13_buf``    13      sg13g2_buf_1    1,235.52  714.42
+   ``spare_13_flop``   13      sg13g2_dfrbp_1  1,230.24  718.20
+   ``spare_13_tiehi``  13      sg13g2_tiehi    1,228.32  714.42
+   ``spare_13_tielo``  13      sg13g2_tielo    1,228.32  718.20
+   ``spare_14_nand2``  14      sg13g2_nand2_1  1,453.92  714.42
+   ``spare_14_nor2``   14      sg13g2_nor2_1   1,455.84  714.42
+   ``spare_14_inv``    14      sg13g2_inv_1    1,457.76  714.42
+   ``spare_14_mux2``   14      sg13g2_mux2_1   1,461.12  714.42
+   ``spare_14_buf``    14      sg13g2_buf_1    1,459.20  714.42
+   ``spare_14_flop``   14      sg13g2_dfrbp_1  1,453.92  718.20
+   ``spare_14_tiehi``  14      sg13g2_tiehi    1,452.00  714.42
+   ``spare_14_tielo``  14      sg13g2_tielo    1,452.00  718.20
+   ``spare_15_nand2``  15      sg13g2_nand2_1  1,678.08  714.42
+   ``spare_15_nor2``   15      sg13g2_nor2_1   1,680.00  714.42
+   ``spare_15_inv``    15      sg13g2_inv_1    1,681.92  714.42
+   ``spare_15_mux2``   15      sg13g2_mux2_1   1,685.28  714.42
+   ``spare_15_buf``    15      sg13g2_buf_1    1,683.36  714.42
+   ``spare_15_flop``   15      sg13g2_dfrbp_1  1,678.08  718.20
+   ``spare_15_tiehi``  15      sg13g2_tiehi    1,676.16  714.42
+   ``spare_15_tielo``  15      sg13g2_tielo    1,676.16  718.20
+   ``spare_16_nand2``  16      sg13g2_nand2_1  109.92    967.68
+   ``spare_16_nor2``   16      sg13g2_nor2_1   111.84    967.68
+   ``spare_16_inv``    16      sg13g2_inv_1    113.76    967.68
+   ``spare_16_mux2``   16      sg13g2_mux2_1   117.12    967.68
+   ``spare_16_buf``    16      sg13g2_buf_1    115.20    967.68
+   ``spare_16_flop``   16      sg13g2_dfrbp_1  109.92    971.46
+   ``spare_16_tiehi``  16      sg13g2_tiehi    108.00    967.68
+   ``spare_16_tielo``  16      sg13g2_tielo    108.00    971.46
+   ``spare_17_nand2``  17      sg13g2_nand2_1  334.08    967.68
+   ``spare_17_nor2``   17      sg13g2_nor2_1   336.00    967.68
+   ``spare_17_inv``    17      sg13g2_inv_1    337.92    967.68
+   ``spare_17_mux2``   17      sg13g2_mux2_1   341.28    967.68
+   ``spare_17_buf``    17      sg13g2_buf_1    339.36    967.68
+   ``spare_17_flop``   17      sg13g2_dfrbp_1  334.08    971.46
+   ``spare_17_tiehi``  17      sg13g2_tiehi    332.16    967.68
+   ``spare_17_tielo``  17      sg13g2_tielo    332.16    971.46
+   ``spare_18_nand2``  18      sg13g2_nand2_1  557.76    967.68
+   ``spare_18_nor2``   18      sg13g2_nor2_1   559.68    967.68
+   ``spare_18_inv``    18      sg13g2_inv_1    561.60    967.68
+   ``spare_18_mux2``   18      sg13g2_mux2_1   564.96    967.68
+   ``spare_18_buf``    18      sg13g2_buf_1    563.04    967.68
+   ``spare_18_flop``   18      sg13g2_dfrbp_1  557.76    971.46
+   ``spare_18_tiehi``  18      sg13g2_tiehi    555.84    967.68
+   ``spare_18_tielo``  18      sg13g2_tielo    555.84    971.46
+   ``spare_19_nand2``  19      sg13g2_nand2_1  781.92    967.68
+   ``spare_19_nor2``   19      sg13g2_nor2_1   783.84    967.68
+   ``spare_19_inv``    19      sg13g2_inv_1    785.76    967.68
+   ``spare_19_mux2``   19      sg13g2_mux2_1   789.12    967.68
+   ``spare_19_buf``    19      sg13g2_buf_1    787.20    967.68
+   ``spare_19_flop``   19      sg13g2_dfrbp_1  781.92    971.46
+   ``spare_19_tiehi``  19      sg13g2_tiehi    780.00    967.68
+   ``spare_19_tielo``  19      sg13g2_tielo    780.00    971.46
+   ``spare_20_nand2``  20      sg13g2_nand2_1  1,006.08  967.68
+   ``spare_20_nor2``   20      sg13g2_nor2_1   1,008.00  967.68
+   ``spare_20_inv``    20      sg13g2_inv_1    1,009.92  967.68
+   ``spare_20_mux2``   20      sg13g2_mux2_1   1,013.28  967.68
+   ``spare_20_buf``    20      sg13g2_buf_1    1,011.36  967.68
+   ``spare_20_flop``   20      sg13g2_dfrbp_1  1,006.08  971.46
+   ``spare_20_tiehi``  20      sg13g2_tiehi    1,004.16  967.68
+   ``spare_20_tielo``  20      sg13g2_tielo    1,004.16  971.46
+   ``spare_21_nand2``  21      sg13g2_nand2_1  1,230.24  967.68
+   ``spare_21_nor2``   21      sg13g2_nor2_1   1,232.16  967.68
+   ``spare_21_inv``    21      sg13g2_inv_1    1,234.08  967.68
+   ``spare_21_mux2``   21      sg13g2_mux2_1   1,237.44  967.68
+   ``spare_21_buf``    21      sg13g2_buf_1    1,235.52  967.68
+   ``spare_21_flop``   21      sg13g2_dfrbp_1  1,230.24  971.46
+   ``spare_21_tiehi``  21      sg13g2_tiehi    1,228.32  967.68
+   ``spare_21_tielo``  21      sg13g2_tielo    1,228.32  971.46
+   ``spare_22_nand2``  22      sg13g2_nand2_1  1,453.92  967.68
+   ``spare_22_nor2``   22      sg13g2_nor2_1   1,455.84  967.68
+   ``spare_22_inv``    22      sg13g2_inv_1    1,457.76  967.68
+   ``spare_22_mux2``   22      sg13g2_mux2_1   1,461.12  967.68
+   ``spare_22_buf``    22      sg13g2_buf_1    1,459.20  967.68
+   ``spare_22_flop``   22      sg13g2_dfrbp_1  1,453.92  971.46
+   ``spare_22_tiehi``  22      sg13g2_tiehi    1,452.00  967.68
+   ``spare_22_tielo``  22      sg13g2_tielo    1,452.00  971.46
+   ``spare_23_nand2``  23      sg13g2_nand2_1  1,678.08  967.68
+   ``spare_23_nor2``   23      sg13g2_nor2_1   1,680.00  967.68
+   ``spare_23_inv``    23      sg13g2_inv_1    1,681.92  967.68
+   ``spare_23_mux2``   23      sg13g2_mux2_1   1,685.28  967.68
+   ``spare_23_buf``    23      sg13g2_buf_1    1,683.36  967.68
+   ``spare_23_flop``   23      sg13g2_dfrbp_1  1,678.08  971.46
+   ``spare_23_tiehi``  23      sg13g2_tiehi    1,676.16  967.68
+   ``spare_23_tielo``  23      sg13g2_tielo    1,676.16  971.46
    ==================  ======  ==============  ========  ======
 
-In run R23 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
+In run R26 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of vryheid_mbf
 
    ==================  ======  ==============  ========  ========
    instance            island  cell            x (um)    y (um)
    ==================  ======  ==============  ========  ========
-   ``spare_0_nand2``   0       sg13g2_nand2_1  177.12    1,583.82
-   ``spare_0_nor2``    0       sg13g2_nor2_1   179.04    1,583.82
-   ``spare_0_inv``     0       sg13g2_inv_1    180.96    1,583.82
-   ``spare_0_mux2``    0       sg13g2_mux2_1   184.32    1,583.82
-   ``spare_0_buf``     0       sg13g2_buf_1    182.40    1,583.82
-   ``spare_0_flop``    0       sg13g2_dfrbp_1  177.12    1,587.60
-   ``spare_0_tiehi``   0       sg13g2_tiehi    175.20    1,583.82
-   ``spare_0_tielo``   0       sg13g2_tielo    175.20    1,587.60
-   ``spare_1_nand2``   1       sg13g2_nand2_1  542.88    1,583.82
-   ``spare_1_nor2``    1       sg13g2_nor2_1   544.80    1,583.82
-   ``spare_1_inv``     1       sg13g2_inv_1    546.72    1,583.82
-   ``spare_1_mux2``    1       sg13g2_mux2_1   550.08    1,583.82
-   ``spare_1_buf``     1       sg13g2_buf_1    548.16    1,583.82
-   ``spare_1_flop``    1       sg13g2_dfrbp_1  542.88    1,587.60
-   ``spare_1_tiehi``   1       sg13g2_tiehi    540.96    1,583.82
-   ``spare_1_tielo``   1       sg13g2_tielo    540.96    1,587.60
-   ``spare_2_nand2``   2       sg13g2_nand2_1  909.12    1,583.82
-   ``spare_2_nor2``    2       sg13g2_nor2_1   911.04    1,583.82
-   ``spare_2_inv``     2       sg13g2_inv_1    912.96    1,583.82
-   ``spare_2_mux2``    2       sg13g2_mux2_1   916.32    1,583.82
-   ``spare_2_buf``     2       sg13g2_buf_1    914.40    1,583.82
-   ``spare_2_flop``    2       sg13g2_dfrbp_1  909.12    1,587.60
-   ``spare_2_tiehi``   2       sg13g2_tiehi    907.20    1,583.82
-   ``spare_2_tielo``   2       sg13g2_tielo    907.20    1,587.60
-   ``spare_3_nand2``   3       sg13g2_nand2_1  1,274.88  1,583.82
-   ``spare_3_nor2``    3       sg13g2_nor2_1   1,276.80  1,583.82
-   ``spare_3_inv``     3       sg13g2_inv_1    1,278.72  1,583.82
-   ``spare_3_mux2``    3       sg13g2_mux2_1   1,282.08  1,583.82
-   ``spare_3_buf``     3       sg13g2_buf_1    1,280.16  1,583.82
-   ``spare_3_flop``    3       sg13g2_dfrbp_1  1,274.88  1,587.60
-   ``spare_3_tiehi``   3       sg13g2_tiehi    1,272.96  1,583.82
-   ``spare_3_tielo``   3       sg13g2_tielo    1,272.96  1,587.60
-   ``spare_4_nand2``   4       sg13g2_nand2_1  1,641.12  1,583.82
-   ``spare_4_nor2``    4       sg13g2_nor2_1   1,643.04  1,583.82
-   ``spare_4_inv``     4       sg13g2_inv_1    1,644.96  1,583.82
-   ``spare_4_mux2``    4       sg13g2_mux2_1   1,648.32  1,583.82
-   ``spare_4_buf``     4       sg13g2_buf_1    1,646.40  1,583.82
-   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,641.12  1,587.60
-   ``spare_4_tiehi``   4       sg13g2_tiehi    1,639.20  1,583.82
-   ``spare_4_tielo``   4       sg13g2_tielo    1,639.20  1,587.60
-   ``spare_5_nand2``   5       sg13g2_nand2_1  2,006.88  1,583.82
-   ``spare_5_nor2``    5       sg13g2_nor2_1   2,008.80  1,583.82
-   ``spare_5_inv``     5       sg13g2_inv_1    2,010.72  1,583.82
-   ``spare_5_mux2``    5       sg13g2_mux2_1   2,014.08  1,583.82
-   ``spare_5_buf``     5       sg13g2_buf_1    2,012.16  1,583.82
-   ``spare_5_flop``    5       sg13g2_dfrbp_1  2,006.88  1,587.60
-   ``spare_5_tiehi``   5       sg13g2_tiehi    2,004.96  1,583.82
-   ``spare_5_tielo``   5       sg13g2_tielo    2,004.96  1,587.60
-   ``spare_6_nand2``   6       sg13g2_nand2_1  2,373.12  1,583.82
-   ``spare_6_nor2``    6       sg13g2_nor2_1   2,375.04  1,583.82
-   ``spare_6_inv``     6       sg13g2_inv_1    2,376.96  1,583.82
-   ``spare_6_mux2``    6       sg13g2_mux2_1   2,380.32  1,583.82
-   ``spare_6_buf``     6       sg13g2_buf_1    2,378.40  1,583.82
-   ``spare_6_flop``    6       sg13g2_dfrbp_1  2,373.12  1,587.60
-   ``spare_6_tiehi``   6       sg13g2_tiehi    2,371.20  1,583.82
-   ``spare_6_tielo``   6       sg13g2_tielo    2,371.20  1,587.60
-   ``spare_7_nand2``   7       sg13g2_nand2_1  2,738.88  1,583.82
-   ``spare_7_nor2``    7       sg13g2_nor2_1   2,740.80  1,583.82
-   ``spare_7_inv``     7       sg13g2_inv_1    2,742.72  1,583.82
-   ``spare_7_mux2``    7       sg13g2_mux2_1   2,746.08  1,583.82
-   ``spare_7_buf``     7       sg13g2_buf_1    2,744.16  1,583.82
-   ``spare_7_flop``    7       sg13g2_dfrbp_1  2,738.88  1,587.60
-   ``spare_7_tiehi``   7       sg13g2_tiehi    2,736.96  1,583.82
-   ``spare_7_tielo``   7       sg13g2_tielo    2,736.96  1,587.60
-   ``spare_8_nand2``   8       sg13g2_nand2_1  3,105.12  1,583.82
-   ``spare_8_nor2``    8       sg13g2_nor2_1   3,107.04  1,583.82
-   ``spare_8_inv``     8       sg13g2_inv_1    3,108.96  1,583.82
-   ``spare_8_mux2``    8       sg13g2_mux2_1   3,112.32  1,583.82
-   ``spare_8_buf``     8       sg13g2_buf_1    3,110.40  1,583.82
-   ``spare_8_flop``    8       sg13g2_dfrbp_1  3,105.12  1,587.60
-   ``spare_8_tiehi``   8       sg13g2_tiehi    3,103.20  1,583.82
-   ``spare_8_tielo``   8       sg13g2_tielo    3,103.20  1,587.60
-   ``spare_9_nand2``   9       sg13g2_nand2_1  3,470.88  1,583.82
-   ``spare_9_nor2``    9       sg13g2_nor2_1   3,472.80  1,583.82
-   ``spare_9_inv``     9       sg13g2_inv_1    3,474.72  1,583.82
-   ``spare_9_mux2``    9       sg13g2_mux2_1   3,478.08  1,583.82
-   ``spare_9_buf``     9       sg13g2_buf_1    3,476.16  1,583.82
-   ``spare_9_flop``    9       sg13g2_dfrbp_1  3,470.88  1,587.60
-   ``spare_9_tiehi``   9       sg13g2_tiehi    3,468.96  1,583.82
-   ``spare_9_tielo``   9       sg13g2_tielo    3,468.96  1,587.60
-   ``spare_10_nand2``  10      sg13g2_nand2_1  3,837.12  1,583.82
-   ``spare_10_nor2``   10      sg13g2_nor2_1   3,839.04  1,583.82
-   ``spare_10_inv``    10      sg13g2_inv_1    3,840.96  1,583.82
-   ``spare_10_mux2``   10      sg13g2_mux2_1   3,844.32  1,583.82
-   ``spare_10_buf``    10      sg13g2_buf_1    3,842.40  1,583.82
-   ``spare_10_flop``   10      sg13g2_dfrbp_1  3,837.12  1,587.60
-   ``spare_10_tiehi``  10      sg13g2_tiehi    3,835.20  1,583.82
-   ``spare_10_tielo``  10      sg13g2_tielo    3,835.20  1,587.60
-   ``spare_11_nand2``  11      sg13g2_nand2_1  4,202.88  1,583.82
-   ``spare_11_nor2``   11      sg13g2_nor2_1   4,204.80  1,583.82
-   ``spare_11_inv``    11      sg13g2_inv_1    4,206.72  1,583.82
-   ``spare_11_mux2``   11      sg13g2_mux2_1   4,210.08  1,583.82
-   ``spare_11_buf``    11      sg13g2_buf_1    4,208.16  1,583.82
-   ``spare_11_flop``   11      sg13g2_dfrbp_1  4,202.88  1,587.60
-   ``spare_11_tiehi``  11      sg13g2_tiehi    4,200.96  1,583.82
-   ``spare_11_tielo``  11      sg13g2_tielo    4,200.96  1,587.60
-   ``spare_12_nand2``  12      sg13g2_nand2_1  4,569.12  1,583.82
-   ``spare_12_nor2``   12      sg13g2_nor2_1   4,571.04  1,583.82
-   ``spare_12_inv``    12      sg13g2_inv_1    4,572.96  1,583.82
-   ``spare_12_mux2``   12      sg13g2_mux2_1   4,576.32  1,583.82
-   ``spare_12_buf``    12      sg13g2_buf_1    4,574.40  1,583.82
-   ``spare_12_flop``   12      sg13g2_dfrbp_1  4,569.12  1,587.60
-   ``spare_12_tiehi``  12      sg13g2_tiehi    4,567.20  1,583.82
-   ``spare_12_tielo``  12      sg13g2_tielo    4,567.20  1,587.60
-   ``spare_13_nand2``  13      sg13g2_nand2_1  4,934.88  1,583.82
-   ``spare_13_nor2``   13      sg13g2_nor2_1   4,936.80  1,583.82
-   ``spare_13_inv``    13      sg13g2_inv_1    4,938.72  1,583.82
-   ``spare_13_mux2``   13      sg13g2_mux2_1   4,942.08  1,583.82
-   ``spare_13_buf``    13      sg13g2_buf_1    4,940.16  1,583.82
-   ``spare_13_flop``   13      sg13g2_dfrbp_1  4,934.88  1,587.60
-   ``spare_13_tiehi``  13      sg13g2_tiehi    4,932.96  1,583.82
-   ``spare_13_tielo``  13      sg13g2_tielo    4,932.96  1,587.60
-   ``spare_14_nand2``  14      sg13g2_nand2_1  5,301.12  1,583.82
-   ``spare_14_nor2``   14      sg13g2_nor2_1   5,303.04  1,583.82
-   ``spare_14_inv``    14      sg13g2_inv_1    5,304.96  1,583.82
-   ``spare_14_mux2``   14      sg13g2_mux2_1   5,308.32  1,583.82
-   ``spare_14_buf``    14      sg13g2_buf_1    5,306.40  1,583.82
-   ``spare_14_flop``   14      sg13g2_dfrbp_1  5,301.12  1,587.60
-   ``spare_14_tiehi``  14      sg13g2_tiehi    5,299.20  1,583.82
-   ``spare_14_tielo``  14      sg13g2_tielo    5,299.20  1,587.60
-   ``spare_15_nand2``  15      sg13g2_nand2_1  5,666.88  1,583.82
-   ``spare_15_nor2``   15      sg13g2_nor2_1   5,668.80  1,583.82
-   ``spare_15_inv``    15      sg13g2_inv_1    5,670.72  1,583.82
-   ``spare_15_mux2``   15      sg13g2_mux2_1   5,674.08  1,583.82
-   ``spare_15_buf``    15      sg13g2_buf_1    5,672.16  1,583.82
-   ``spare_15_flop``   15      sg13g2_dfrbp_1  5,666.88  1,587.60
-   ``spare_15_tiehi``  15      sg13g2_tiehi    5,664.96  1,583.82
-   ``spare_15_tielo``  15      sg13g2_tielo    5,664.96  1,587.60
-   ``spare_16_nand2``  16      sg13g2_nand2_1  6,033.12  1,583.82
-   ``spare_16_nor2``   16      sg13g2_nor2_1   6,035.04  1,583.82
-   ``spare_16_inv``    16      sg13g2_inv_1    6,036.96  1,583.82
-   ``spare_16_mux2``   16      sg13g2_mux2_1   6,040.32  1,583.82
-   ``spare_16_buf``    16      sg13g2_buf_1    6,038.40  1,583.82
-   ``spare_16_flop``   16      sg13g2_dfrbp_1  6,033.12  1,587.60
-   ``spare_16_tiehi``  16      sg13g2_tiehi    6,031.20  1,583.82
-   ``spare_16_tielo``  16      sg13g2_tielo    6,031.20  1,587.60
-   ``spare_17_nand2``  17      sg13g2_nand2_1  6,398.88  1,583.82
-   ``spare_17_nor2``   17      sg13g2_nor2_1   6,400.80  1,583.82
-   ``spare_17_inv``    17      sg13g2_inv_1    6,402.72  1,583.82
-   ``spare_17_mux2``   17      sg13g2_mux2_1   6,406.08  1,583.82
-   ``spare_17_buf``    17      sg13g2_buf_1    6,404.16  1,583.82
-   ``spare_17_flop``   17      sg13g2_dfrbp_1  6,398.88  1,587.60
-   ``spare_17_tiehi``  17      sg13g2_tiehi    6,396.96  1,583.82
-   ``spare_17_tielo``  17      sg13g2_tielo    6,396.96  1,587.60
-   ``spare_18_nand2``  18      sg13g2_nand2_1  6,765.12  1,583.82
-   ``spare_18_nor2``   18      sg13g2_nor2_1   6,767.04  1,583.82
-   ``spare_18_inv``    18      sg13g2_inv_1    6,768.96  1,583.82
-   ``spare_18_mux2``   18      sg13g2_mux2_1   6,772.32  1,583.82
-   ``spare_18_buf``    18      sg13g2_buf_1    6,770.40  1,583.82
-   ``spare_18_flop``   18      sg13g2_dfrbp_1  6,765.12  1,587.60
-   ``spare_18_tiehi``  18      sg13g2_tiehi    6,763.20  1,583.82
-   ``spare_18_tielo``  18      sg13g2_tielo    6,763.20  1,587.60
-   ``spare_19_nand2``  19      sg13g2_nand2_1  7,130.88  1,583.82
-   ``spare_19_nor2``   19      sg13g2_nor2_1   7,132.80  1,583.82
-   ``spare_19_inv``    19      sg13g2_inv_1    7,134.72  1,583.82
-   ``spare_19_mux2``   19      sg13g2_mux2_1   7,138.08  1,583.82
-   ``spare_19_buf``    19      sg13g2_buf_1    7,136.16  1,583.82
-   ``spare_19_flop``   19      sg13g2_dfrbp_1  7,130.88  1,587.60
-   ``spare_19_tiehi``  19      sg13g2_tiehi    7,128.96  1,583.82
-   ``spare_19_tielo``  19      sg13g2_tielo    7,128.96  1,587.60
+   ``spare_0_nand2``   0       sg13g2_nand2_1  177.12    1,595.16
+   ``spare_0_nor2``    0       sg13g2_nor2_1   179.04    1,595.16
+   ``spare_0_inv``     0       sg13g2_inv_1    180.96    1,595.16
+   ``spare_0_mux2``    0       sg13g2_mux2_1   184.32    1,595.16
+   ``spare_0_buf``     0       sg13g2_buf_1    182.40    1,595.16
+   ``spare_0_flop``    0       sg13g2_dfrbp_1  177.12    1,598.94
+   ``spare_0_tiehi``   0       sg13g2_tiehi    175.20    1,595.16
+   ``spare_0_tielo``   0       sg13g2_tielo    175.20    1,598.94
+   ``spare_1_nand2``   1       sg13g2_nand2_1  542.88    1,595.16
+   ``spare_1_nor2``    1       sg13g2_nor2_1   544.80    1,595.16
+   ``spare_1_inv``     1       sg13g2_inv_1    546.72    1,595.16
+   ``spare_1_mux2``    1       sg13g2_mux2_1   550.08    1,595.16
+   ``spare_1_buf``     1       sg13g2_buf_1    548.16    1,595.16
+   ``spare_1_flop``    1       sg13g2_dfrbp_1  542.88    1,598.94
+   ``spare_1_tiehi``   1       sg13g2_tiehi    540.96    1,595.16
+   ``spare_1_tielo``   1       sg13g2_tielo    540.96    1,598.94
+   ``spare_2_nand2``   2       sg13g2_nand2_1  909.12    1,595.16
+   ``spare_2_nor2``    2       sg13g2_nor2_1   911.04    1,595.16
+   ``spare_2_inv``     2       sg13g2_inv_1    912.96    1,595.16
+   ``spare_2_mux2``    2       sg13g2_mux2_1   916.32    1,595.16
+   ``spare_2_buf``     2       sg13g2_buf_1    914.40    1,595.16
+   ``spare_2_flop``    2       sg13g2_dfrbp_1  909.12    1,598.94
+   ``spare_2_tiehi``   2       sg13g2_tiehi    907.20    1,595.16
+   ``spare_2_tielo``   2       sg13g2_tielo    907.20    1,598.94
+   ``spare_3_nand2``   3       sg13g2_nand2_1  1,274.88  1,595.16
+   ``spare_3_nor2``    3       sg13g2_nor2_1   1,276.80  1,595.16
+   ``spare_3_inv``     3       sg13g2_inv_1    1,278.72  1,595.16
+   ``spare_3_mux2``    3       sg13g2_mux2_1   1,282.08  1,595.16
+   ``spare_3_buf``     3       sg13g2_buf_1    1,280.16  1,595.16
+   ``spare_3_flop``    3       sg13g2_dfrbp_1  1,274.88  1,598.94
+   ``spare_3_tiehi``   3       sg13g2_tiehi    1,272.96  1,595.16
+   ``spare_3_tielo``   3       sg13g2_tielo    1,272.96  1,598.94
+   ``spare_4_nand2``   4       sg13g2_nand2_1  1,641.12  1,595.16
+   ``spare_4_nor2``    4       sg13g2_nor2_1   1,643.04  1,595.16
+   ``spare_4_inv``     4       sg13g2_inv_1    1,644.96  1,595.16
+   ``spare_4_mux2``    4       sg13g2_mux2_1   1,648.32  1,595.16
+   ``spare_4_buf``     4       sg13g2_buf_1    1,646.40  1,595.16
+   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,641.12  1,598.94
+   ``spare_4_tiehi``   4       sg13g2_tiehi    1,639.20  1,595.16
+   ``spare_4_tielo``   4       sg13g2_tielo    1,639.20  1,598.94
+   ``spare_5_nand2``   5       sg13g2_nand2_1  2,006.88  1,595.16
+   ``spare_5_nor2``    5       sg13g2_nor2_1   2,008.80  1,595.16
+   ``spare_5_inv``     5       sg13g2_inv_1    2,010.72  1,595.16
+   ``spare_5_mux2``    5       sg13g2_mux2_1   2,014.08  1,595.16
+   ``spare_5_buf``     5       sg13g2_buf_1    2,012.16  1,595.16
+   ``spare_5_flop``    5       sg13g2_dfrbp_1  2,006.88  1,598.94
+   ``spare_5_tiehi``   5       sg13g2_tiehi    2,004.96  1,595.16
+   ``spare_5_tielo``   5       sg13g2_tielo    2,004.96  1,598.94
+   ``spare_6_nand2``   6       sg13g2_nand2_1  2,373.12  1,595.16
+   ``spare_6_nor2``    6       sg13g2_nor2_1   2,375.04  1,595.16
+   ``spare_6_inv``     6       sg13g2_inv_1    2,376.96  1,595.16
+   ``spare_6_mux2``    6       sg13g2_mux2_1   2,380.32  1,595.16
+   ``spare_6_buf``     6       sg13g2_buf_1    2,378.40  1,595.16
+   ``spare_6_flop``    6       sg13g2_dfrbp_1  2,373.12  1,598.94
+   ``spare_6_tiehi``   6       sg13g2_tiehi    2,371.20  1,595.16
+   ``spare_6_tielo``   6       sg13g2_tielo    2,371.20  1,598.94
+   ``spare_7_nand2``   7       sg13g2_nand2_1  2,738.88  1,595.16
+   ``spare_7_nor2``    7       sg13g2_nor2_1   2,740.80  1,595.16
+   ``spare_7_inv``     7       sg13g2_inv_1    2,742.72  1,595.16
+   ``spare_7_mux2``    7       sg13g2_mux2_1   2,746.08  1,595.16
+   ``spare_7_buf``     7       sg13g2_buf_1    2,744.16  1,595.16
+   ``spare_7_flop``    7       sg13g2_dfrbp_1  2,738.88  1,598.94
+   ``spare_7_tiehi``   7       sg13g2_tiehi    2,736.96  1,595.16
+   ``spare_7_tielo``   7       sg13g2_tielo    2,736.96  1,598.94
+   ``spare_8_nand2``   8       sg13g2_nand2_1  3,105.12  1,595.16
+   ``spare_8_nor2``    8       sg13g2_nor2_1   3,107.04  1,595.16
+   ``spare_8_inv``     8       sg13g2_inv_1    3,108.96  1,595.16
+   ``spare_8_mux2``    8       sg13g2_mux2_1   3,112.32  1,595.16
+   ``spare_8_buf``     8       sg13g2_buf_1    3,110.40  1,595.16
+   ``spare_8_flop``    8       sg13g2_dfrbp_1  3,105.12  1,598.94
+   ``spare_8_tiehi``   8       sg13g2_tiehi    3,103.20  1,595.16
+   ``spare_8_tielo``   8       sg13g2_tielo    3,103.20  1,598.94
+   ``spare_9_nand2``   9       sg13g2_nand2_1  3,470.88  1,595.16
+   ``spare_9_nor2``    9       sg13g2_nor2_1   3,472.80  1,595.16
+   ``spare_9_inv``     9       sg13g2_inv_1    3,474.72  1,595.16
+   ``spare_9_mux2``    9       sg13g2_mux2_1   3,478.08  1,595.16
+   ``spare_9_buf``     9       sg13g2_buf_1    3,476.16  1,595.16
+   ``spare_9_flop``    9       sg13g2_dfrbp_1  3,470.88  1,598.94
+   ``spare_9_tiehi``   9       sg13g2_tiehi    3,468.96  1,595.16
+   ``spare_9_tielo``   9       sg13g2_tielo    3,468.96  1,598.94
+   ``spare_10_nand2``  10      sg13g2_nand2_1  3,837.12  1,595.16
+   ``spare_10_nor2``   10      sg13g2_nor2_1   3,839.04  1,595.16
+   ``spare_10_inv``    10      sg13g2_inv_1    3,840.96  1,595.16
+   ``spare_10_mux2``   10      sg13g2_mux2_1   3,844.32  1,595.16
+   ``spare_10_buf``    10      sg13g2_buf_1    3,842.40  1,595.16
+   ``spare_10_flop``   10      sg13g2_dfrbp_1  3,837.12  1,598.94
+   ``spare_10_tiehi``  10      sg13g2_tiehi    3,835.20  1,595.16
+   ``spare_10_tielo``  10      sg13g2_tielo    3,835.20  1,598.94
+   ``spare_11_nand2``  11      sg13g2_nand2_1  4,202.88  1,595.16
+   ``spare_11_nor2``   11      sg13g2_nor2_1   4,204.80  1,595.16
+   ``spare_11_inv``    11      sg13g2_inv_1    4,206.72  1,595.16
+   ``spare_11_mux2``   11      sg13g2_mux2_1   4,210.08  1,595.16
+   ``spare_11_buf``    11      sg13g2_buf_1    4,208.16  1,595.16
+   ``spare_11_flop``   11      sg13g2_dfrbp_1  4,202.88  1,598.94
+   ``spare_11_tiehi``  11      sg13g2_tiehi    4,200.96  1,595.16
+   ``spare_11_tielo``  11      sg13g2_tielo    4,200.96  1,598.94
+   ``spare_12_nand2``  12      sg13g2_nand2_1  4,569.12  1,595.16
+   ``spare_12_nor2``   12      sg13g2_nor2_1   4,571.04  1,595.16
+   ``spare_12_inv``    12      sg13g2_inv_1    4,572.96  1,595.16
+   ``spare_12_mux2``   12      sg13g2_mux2_1   4,576.32  1,595.16
+   ``spare_12_buf``    12      sg13g2_buf_1    4,574.40  1,595.16
+   ``spare_12_flop``   12      sg13g2_dfrbp_1  4,569.12  1,598.94
+   ``spare_12_tiehi``  12      sg13g2_tiehi    4,567.20  1,595.16
+   ``spare_12_tielo``  12      sg13g2_tielo    4,567.20  1,598.94
+   ``spare_13_nand2``  13      sg13g2_nand2_1  4,934.88  1,595.16
+   ``spare_13_nor2``   13      sg13g2_nor2_1   4,936.80  1,595.16
+   ``spare_13_inv``    13      sg13g2_inv_1    4,938.72  1,595.16
+   ``spare_13_mux2``   13      sg13g2_mux2_1   4,942.08  1,595.16
+   ``spare_13_buf``    13      sg13g2_buf_1    4,940.16  1,595.16
+   ``spare_13_flop``   13      sg13g2_dfrbp_1  4,934.88  1,598.94
+   ``spare_13_tiehi``  13      sg13g2_tiehi    4,932.96  1,595.16
+   ``spare_13_tielo``  13      sg13g2_tielo    4,932.96  1,598.94
+   ``spare_14_nand2``  14      sg13g2_nand2_1  5,301.12  1,595.16
+   ``spare_14_nor2``   14      sg13g2_nor2_1   5,303.04  1,595.16
+   ``spare_14_inv``    14      sg13g2_inv_1    5,304.96  1,595.16
+   ``spare_14_mux2``   14      sg13g2_mux2_1   5,308.32  1,595.16
+   ``spare_14_buf``    14      sg13g2_buf_1    5,306.40  1,595.16
+   ``spare_14_flop``   14      sg13g2_dfrbp_1  5,301.12  1,598.94
+   ``spare_14_tiehi``  14      sg13g2_tiehi    5,299.20  1,595.16
+   ``spare_14_tielo``  14      sg13g2_tielo    5,299.20  1,598.94
+   ``spare_15_nand2``  15      sg13g2_nand2_1  5,666.88  1,595.16
+   ``spare_15_nor2``   15      sg13g2_nor2_1   5,668.80  1,595.16
+   ``spare_15_inv``    15      sg13g2_inv_1    5,670.72  1,595.16
+   ``spare_15_mux2``   15      sg13g2_mux2_1   5,674.08  1,595.16
+   ``spare_15_buf``    15      sg13g2_buf_1    5,672.16  1,595.16
+   ``spare_15_flop``   15      sg13g2_dfrbp_1  5,666.88  1,598.94
+   ``spare_15_tiehi``  15      sg13g2_tiehi    5,664.96  1,595.16
+   ``spare_15_tielo``  15      sg13g2_tielo    5,664.96  1,598.94
+   ``spare_16_nand2``  16      sg13g2_nand2_1  6,033.12  1,595.16
+   ``spare_16_nor2``   16      sg13g2_nor2_1   6,035.04  1,595.16
+   ``spare_16_inv``    16      sg13g2_inv_1    6,036.96  1,595.16
+   ``spare_16_mux2``   16      sg13g2_mux2_1   6,040.32  1,595.16
+   ``spare_16_buf``    16      sg13g2_buf_1    6,038.40  1,595.16
+   ``spare_16_flop``   16      sg13g2_dfrbp_1  6,033.12  1,598.94
+   ``spare_16_tiehi``  16      sg13g2_tiehi    6,031.20  1,595.16
+   ``spare_16_tielo``  16      sg13g2_tielo    6,031.20  1,598.94
+   ``spare_17_nand2``  17      sg13g2_nand2_1  6,398.88  1,595.16
+   ``spare_17_nor2``   17      sg13g2_nor2_1   6,400.80  1,595.16
+   ``spare_17_inv``    17      sg13g2_inv_1    6,402.72  1,595.16
+   ``spare_17_mux2``   17      sg13g2_mux2_1   6,406.08  1,595.16
+   ``spare_17_buf``    17      sg13g2_buf_1    6,404.16  1,595.16
+   ``spare_17_flop``   17      sg13g2_dfrbp_1  6,398.88  1,598.94
+   ``spare_17_tiehi``  17      sg13g2_tiehi    6,396.96  1,595.16
+   ``spare_17_tielo``  17      sg13g2_tielo    6,396.96  1,598.94
+   ``spare_18_nand2``  18      sg13g2_nand2_1  6,765.12  1,595.16
+   ``spare_18_nor2``   18      sg13g2_nor2_1   6,767.04  1,595.16
+   ``spare_18_inv``    18      sg13g2_inv_1    6,768.96  1,595.16
+   ``spare_18_mux2``   18      sg13g2_mux2_1   6,772.32  1,595.16
+   ``spare_18_buf``    18      sg13g2_buf_1    6,770.40  1,595.16
+   ``spare_18_flop``   18      sg13g2_dfrbp_1  6,765.12  1,598.94
+   ``spare_18_tiehi``  18      sg13g2_tiehi    6,763.20  1,595.16
+   ``spare_18_tielo``  18      sg13g2_tielo    6,763.20  1,598.94
+   ``spare_19_nand2``  19      sg13g2_nand2_1  7,130.88  1,595.16
+   ``spare_19_nor2``   19      sg13g2_nor2_1   7,132.80  1,595.16
+   ``spare_19_inv``    19      sg13g2_inv_1    7,134.72  1,595.16
+   ``spare_19_mux2``   19      sg13g2_mux2_1   7,138.08  1,595.16
+   ``spare_19_buf``    19      sg13g2_buf_1    7,136.16  1,595.16
+   ``spare_19_flop``   19      sg13g2_dfrbp_1  7,130.88  1,598.94
+   ``spare_19_tiehi``  19      sg13g2_tiehi    7,128.96  1,595.16
+   ``spare_19_tielo``  19      sg13g2_tielo    7,128.96  1,598.94
    ==================  ======  ==============  ========  ========
 .. end generated spare tables

@@ -506,7 +506,7 @@ and east pairs is the only vertical corridor, and every north and south pin
 of the tile lies within its span. The pass-through register sits at the
 centre of the band, and the bus crosses on Metal3 and Metal5.
 
-The routed tile of run R23 is shown below, made by ``make
+The routed tile of run R26 is shown below, made by ``make
 mbf_tile-final-image`` and reduced to 600 pixels with ImageMagick.
 
 .. figure:: images/mbf_tile_final.png
@@ -637,7 +637,10 @@ repaired database:
 On R23's repaired top, a first version of that stage (a window of 0.30 ns,
 and the pair aimed midway) gave a strip spread of 0.326 ns and a south pair
 0.089 ns from the tiles at the slow corner, 0.151 and 0.013 ns at the fast
-one, with sign-off's parasitics (run R25).
+one, with sign-off's parasitics (run R25). In the release run R26 the stage as
+described gave, on sign-off's parasitics, a strip spread of 0.282 ns and
+0.128 ns, and a south pair 0.087 ns and 0.104 ns after the tiles'
+registers, at the slow and fast corners.
 
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay alone costs no budget. The clock trees are held to the

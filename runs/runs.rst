@@ -39,6 +39,9 @@ changed before they were committed.
    R21   mbf_tile      22ed2d6  sign-off      +1.331    0.000    +0.076    0         \-     failed: spare net names
    R22   vryheid_mbf   22ed2d6  sign-off      +1.458    0.000    +0.004    \-        \-     four groups; port skew 0.162 ns
    R23   both          b092a18  release       +1.331    0.000    -0.001    0         \-     tile PASS, top hold -1.4 ps
+   R24   mbf_tile      aeb0f60  sign-off      +1.310    0.000    +0.075    0         0      51.72%, 19,856 cells, PASS
+   R25   vryheid_mbf   \-       sign-off      +1.449    0.000    +0.020    \-        \-     ECO stage on R23's top, four groups
+   R26   both          aeb0f60  release       +1.298    0.000    +0.042    0         0      both PASS (--release), 51.72%
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -49,7 +52,8 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r11_tile_outline.rst`` (R11 and R12), ``r13_top_budget_misses.rst``,
 ``r14_top_hold_slew.rst``, ``r15_release.rst`` (R15 and R16) and
 ``r17_r18_models_shift_hold.rst`` (R17 to R19) and
-``r20_r23_release_1_1.rst`` (R20 to R23). For R15 to R18 the hold
+``r20_r23_release_1_1.rst`` (R20 to R23) and ``r24_r26_release_1_1.rst``
+(R24 to R26). For R15 to R18 the hold
 column is the top's worst, at the fast corner. R18 and R19 ran on
 experimental commits that were not merged; their record describes the
 changes. From R5 on, timing is

@@ -12,7 +12,7 @@ profile in two 256x32 SRAMs, the summing stations and an APB3 slave.
 
 ![Routed die, flat](doc/images/vryheid_mbf_flat.png)
 
-The picture shows the routed die of the release run R23, drawn from its
+The picture shows the routed die of the release run R26, drawn from its
 flat GDS: the four tiles in a row with their SRAM arrays (purple) in the
 corners and their logic (green) in the central band, the north strip with the
 profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
@@ -20,31 +20,61 @@ profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
 
 ## Status
 
-The design is **not signed off**. The release run R23 (commit b092a18,
-`make signoff` from a fresh clone) gave SIGNOFF PASS for the element tile,
-and `signoff run --release` passed at the tile too. The top's sign-off run of
-R23 failed hold by 1.4 ps at one tile input, and the rest of R23 (flat timing,
-the own checks, power groups and hand-off) had not finished when this was
-written. The last whole top sign-off that passed is R17 (commit 19661c5, on
-the R15 tile). `signoff/pending` lists what is open:
+Both levels give **SIGNOFF PASS** on the release layout, by `signoff run
+--release` (run R26). The release run R26 built commit aeb0f60 from a fresh
+clone with an empty build folder and an empty HOME by `make signoff` on 8
+threads, in 4 h 23 min. Of its eleven parts, nine passed and two failed:
+
+- **top-signoff** met every check, but reported `slack` as failed because
+  `signoff/pending` at that commit still held the two rows of R23's hold
+  miss, under which nothing failed any more. Commit 714859f removes those
+  rows and the other closed ones.
+- **handoff** failed in the read-back of the tile's constraint copies: the
+  project's check queried the net of each unconnected spare-cell output and
+  stopped on the tool's warnings. The figures it compared all equalled
+  sign-off's. The check now takes an output without a net as unloaded, and
+  `make handoff` on R26's build then passed, every one of the 24 slack figures of both levels equal to sign-off's to 1e-6 ns.
+
+On that build, in a clone of commit 714859f with the figures that R26
+recorded in `runs/signoff.csv`, `signoff run --release` gave
+`SIGNOFF PASS mbf_tile: 29 passed` and `SIGNOFF PASS vryheid_mbf: 30 passed`.
+
+`signoff/pending` holds one row, for a probe and not for sign-off:
 
 | open item | best figure | cause |
 |---|---|---|
-| top hold, fast corner (`u_station0/seq_tx_code[1]` into `u_tile0`) | -0.0014 ns in `func` and `shift` (R23) | the routed repair stage saw more than its 0.05 ns margin there; the margin was lost after its incremental route or at sign-off's lower RC |
-| tile utilization | 52.08% against 51.0% to 52.0% (R23) | spare islands and the 0.15 ns SRAM hold margin added about 0.2 points; the core was not grown |
-| station command budget (`seq_*`, `dly_*`) | 0.665 ns against 0.6 ns (R17); 0.410 ns with the port buffers at their pins (R18) | R23 holds the port buffers at their pins, but its flat timing had not finished |
-| stricter antenna deck (probe) | three gates at 214.2 to 217.0 against 200 (R15 tile), none on the R18 tile | no credit for a diode that only a higher metal joins; the kit's deck passes; the probe of R23's tile had not finished |
-| TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
+| TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share (commit b5d5f0b) | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
 
-Since R17 the tile holds its port buffers at their pins, buffers SRAM
-inputs driven by logic gates, and gives the tree builder's stray registers
-and slow leaves their own fix (tile spread 0.167 ns on the flow's
-extraction, R21). The top's register tree is now built by the flow as a
-binary spine with matched taps, and the south pair hangs on a double-width
-branch down the channel (sign-off port skew 0.162 ns against 0.5 ns in R22,
-0.460 ns in a clean build of commit 4df96e2). Both levels carry spare
-islands, and the hand-off constraints come with copies that need no file of
-the sign-off tool. Records: `runs/r20_r23_release_1_1.rst`.
+Closed in release 1.1 (records: `runs/r20_r23_release_1_1.rst`,
+`runs/r24_r26_release_1_1.rst`):
+
+- **Station commands within budget.** The tile holds its port buffers at
+  their pins, and flat timing of R26 puts the station commands (`seq_*`,
+  `dly_*`) at 0.349, 0.385, 0.469 and 0.393 ns of their 0.6 ns budget (tiles
+  0 to 3), against 0.634 to 0.665 ns in R17. Every other port group lies
+  within its budget too, and every tile model group within its tolerance,
+  in both modes at both corners.
+- **Clock trees.** The tile's stray registers get their own leaves and slow
+  leaves become `sg13g2_buf_8` (spread within a tile 0.171 ns). The top's
+  register tree is a binary spine with matched taps, and the south pair
+  hangs on a double-width branch down the channel. A routed-top ECO stage
+  evens out the strip's earliest leaves and the south pair on the routed
+  wires. `make check-clock-tree` passes every row at both corners with at
+  least 0.05 ns to its limit; sign-off's port skew is 0.369 ns
+  against 0.5 ns.
+- **Top hold.** The ECO stage also puts a hold cell before each endpoint
+  short of 0.03 ns on the routed wires. Top hold is +0.042 ns at the fast
+  corner in both modes (R23: -0.0014 ns).
+- **Tile utilization.** The floorplan counts the spare islands and the SRAM
+  hold margin and sizes the core for 51.7%: 51.72% routed (R23: 52.08%),
+  on a 1,800 x 1,436.40 um outline.
+- **Spare cells.** 24 islands in the tile and 20 in the top, listed in the
+  integration notes, section 17, from R26's routed databases.
+- **Hand-off constraints** come with copies that need no file of the
+  sign-off tool, read back in OpenSTA against sign-off's slack.
+- **Stricter antenna deck (probe).** On the tile of R26 it finds no gate
+  over its ratio (three gates at 214.2 to 217.0 against 200 on the R15
+  tile).
 
 The figures below come from runs on one machine. A clean build of commit
 4df96e2 on a second machine, with the same scripts and thread count, moved
@@ -59,22 +89,14 @@ these figures against R15 and R17:
 | top's own clock spread, slow | 0.568 ns | 0.614 ns |
 | north strip spread, slow | 0.345 ns | 0.390 ns |
 
-Closed since release 1.0: the top's hold in `shift` (the `trigger`
-synchronizer missed by 0.014 ns in R15; the top now repairs hold under the
-shift constraints too), and the tile models' agreement with flat timing
-(their setup and hold constraints are now tables over the clock and data
-slews, and every group lies within the stated tolerance in both modes at both
-corners). Closed in release 1.0: the tile's core is sized for the routed tile
-(51.88% routed, 51.06% placed), the over-repaired hold on the tile sums is
-gone, one tile model per corner serves both modes, the top's own clock
-spread is held to stated limits, and the hand-off set is read back by the
-tools that use it. The RTL is frozen at commit 8d0db63.
+Against that spread, R26 leaves 0.131 ns to the station-command budget,
+0.068 ns to the strip spread limit and 0.053 ns to the top's own spread
+limit. On this machine the tile of R26 and the development run R24 of the
+same scripts differ by 6 cells and 0.012 ns of setup.
 
-The table below gives each target against the measured result, with its run
-(see `runs/runs.rst`). Every figure of R15 and R16 comes from commit
-b5d5f0b, every figure of R17 from commit 19661c5 with the tile of R15, and
-every figure of R23 from commit b092a18. The figures of R15 and R17 are of
-the earlier layout and stand until R23's flat timing is recorded.
+The RTL is frozen at commit 8d0db63. The table below gives each target
+against the measured result, with its run (see `runs/runs.rst`). Every
+figure of R26 comes from commit aeb0f60.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -82,30 +104,31 @@ the earlier layout and stand until R23's flat timing is recorded.
 | decode latency at zero delay | at most 15 cycles | 13 cycles | top testbench `+test=workload` |
 | pass-through latency | exactly 4 cycles | 4 (min and max) | top testbench, every run |
 | output bit-exact against the model | every delay setting | all 7 runs pass | top testbench |
-| tile sums bit-exact against the model | every run | all 6 runs pass, sum latency 8 cycles | tile testbench, R15 |
-| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R15 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R15 |
-| tile size (estimate) | about 15,000 cells | 15,476 synthesized, 19,766 routed | R23 |
-| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,854 routed | R1, R17 |
-| tile utilization, routed | 51% to 52% | **52.08%** (sign-off) | R23 |
-| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,565,108 and 12,700,346 um2 | R15, R17 |
-| outline | about 4:1 | 7,320 x 1,735.02 um, 4.22:1 | R17 |
-| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R17 |
-| setup at 103 MHz, slow corner, flat | no negative slack | +1.321 ns | R17 |
-| hold, flat, slow and fast corners | no negative slack | +0.236 ns and +0.023 ns | R17 |
-| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.586 ns, +0.023 ns (fast) | R17 |
-| tile port budgets, four contexts | every group within budget | **station commands over** (0.665 ns against 0.6 ns); every other group within | R17 |
-| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R17 |
-| setup, tile alone, slow corner | no negative slack | +1.331 ns | R23 |
-| hold, tile alone, fast | no negative slack | +0.076 ns | R23 |
-| setup, top with tile models, slow | no negative slack | +1.517 ns | R17 |
-| hold, top with tile models, fast | no negative slack | **-0.0014 ns** in `func` and in `shift` (R23); +0.038 ns in R17 | R23, R17 |
-| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R15, R17 |
-| static IR drop, tile and top added | at most 3% per rail | VDD 0.128%, VSS 0.156%, with the straps fed along their length | R17 |
-| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.796 ns, 1.331 ns | R17 |
-| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.234 ns, 0.052 ns, 0.345 ns | R17 |
-| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top | R17 |
-| no unknown control output after reset | four-state simulation passes | passes | R17 |
+| tile sums bit-exact against the model | every run | all 6 runs pass, sum latency 8 cycles | tile testbench, R26 |
+| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R26 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R26 |
+| tile size (estimate) | about 15,000 cells | 15,476 synthesized, 19,850 placed | R26 |
+| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,818 placed | R26 |
+| tile utilization, routed | 51% to 52% | 51.72% (sign-off) | R26 |
+| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,585,520 and 12,783,355 um2 | R26 |
+| outline | about 4:1 | 7,320 x 1,746.36 um, 4.19:1 | R26 |
+| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R26 |
+| setup at 103 MHz, slow corner, flat | no negative slack | +1.316 ns | R26 |
+| hold, flat, slow and fast corners | no negative slack | +0.144 ns and +0.042 ns | R26 |
+| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.515 ns, +0.042 ns (fast) | R26 |
+| tile port budgets, four contexts | every group within budget | every group within; station commands 0.469 ns against 0.6 ns at worst | R26 |
+| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R26 |
+| setup, tile alone, slow corner | no negative slack | +1.298 ns | R26 |
+| hold, tile alone, fast | no negative slack | +0.073 ns | R26 |
+| setup, top with tile models, slow | no negative slack | +1.471 ns | R26 |
+| hold, top with tile models, fast | no negative slack | +0.042 ns in `func` and in `shift` | R26 |
+| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R26 |
+| static IR drop, tile and top added | at most 3% per rail | VDD 0.138%, VSS 0.245%, with the straps fed along their length | R26 |
+| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.835 ns, 1.318 ns | R26 |
+| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.171 ns, 0.050 ns, 0.282 ns | R26 |
+| south pair to the tiles' registers, flat | at most 0.25 ns | 0.087 ns slow, 0.104 ns fast | R26 |
+| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top, all 985 shift cycles | R26 |
+| no unknown control output after reset | four-state simulation passes | passes | R26 |
 
 Sign-off times every path with the extracted parasitics of its own level
 and the kit's Liberty views of the SRAMs at each corner. Flat timing reads
@@ -114,14 +137,21 @@ the tile's Liberty models, which are models of the tile's layout.
 
 ## Releases
 
+Release 1.1 is the commit tagged `v1.1`, which holds the records of its
+run. Its layout is that of run R26: `make signoff NUM_THREADS=8` on commit
+aeb0f60 from a fresh clone with an empty build folder and an empty HOME,
+15,758 s (4 h 23 min) on one machine of 15 cores, with other runs beside it
+at lower priority. The tagged commit differs from aeb0f60 in records,
+documents, `runs/signoff.csv`, `signoff/pending`, the CI's floorplan checks
+and the hand-off read-back's handling of unconnected outputs; no build step
+changed. `signoff run --release` on R26's build gave SIGNOFF PASS at both
+levels. The run's record is `runs/r24_r26_release_1_1.rst`.
+
 Release 1.0 is commit b5d5f0b, tagged `v1.0`. It was built once from a
 fresh clone with an empty build folder by `make signoff` on 8 threads
 in 2 h 2 min (run R15), and `signoff run --release` was then run at both
-levels (R16). The run's record is `runs/r15_release.rst`.
-
-Release 1.1 is not tagged. Its run R23 on commit b092a18 had built and
-signed off the tile and was in the top's sign-off run, with the top's hold
-failed by 1.4 ps, when this was written (`runs/r20_r23_release_1_1.rst`).
+levels (R16). It is recorded as not signed off: flat timing put the station commands over their budget. The
+run's record is `runs/r15_release.rst`.
 
 ## Tools
 
@@ -137,7 +167,7 @@ pictures, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
 | command | what it does |
 |---|---|
 | `make test` | lock, testbench, mutants and coverage at both levels (the CI test command) |
-| `make ci` | `make test`, the four-state simulation, both levels through placement, the early sign-off runs and the floorplan check |
+| `make ci` | `make test`, the four-state simulation, both levels through placement, the early sign-off runs and the floorplan checks of both levels |
 | `make mbf_tile-place`, `make vryheid_mbf-place` | one level through placement, stage by stage |
 | `make mbf_tile-views` | the tile's LEF abstract and Liberty models, one corner per session, from the tile's sign-off parasitics |
 | `make signoff` | every part below in turn, each even after a failure, ending with a summary in `build/signoff_summary.txt` |

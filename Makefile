@@ -110,6 +110,15 @@ part-handoff:
 	$(MAKE) handoff
 
 # ----------------------------------------------------------------------------
+# Probe, not sign-off: the top's IR drop with its TopMetal2 straps fed only at
+# their west and east ends (integration notes, section 11)
+# ----------------------------------------------------------------------------
+.PHONY: strap-end-probe
+strap-end-probe:
+	python3 flow/strap_end_probe.py build/vryheid_mbf/final.def build/probe_ir.toml
+	$(SIGNOFF) run build/probe_ir.toml -j $(NUM_THREADS) --only power,ir --out build/probe_ir
+
+# ----------------------------------------------------------------------------
 # Flat timing of both levels from their sign-off outputs
 # ----------------------------------------------------------------------------
 

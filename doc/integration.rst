@@ -432,15 +432,20 @@ those of the tiles Metal1 to Metal5.
 The static IR drop limit of 3% per rail is shared as 1.5% inside each tile
 and 1.5% in the top's grid. Sign-off feeds each net over the whole length of
 its straps, so the drop along the straps themselves is not in its figures.
-A strap is 7,320 um long and 3 um wide. A probe run of the top's sign-off
-``ir`` check with the straps fed only at their west and east ends (46
-points a net, the top layout of commit b5d5f0b) gave 1.36% on VDD and 1.64%
-on VSS at the sign-off power of 104.5 mW, the worst point near the die
-centre. The chip grid must therefore feed the straps along their length,
-for example from bumps or a grid above the block, or the top misses its
-1.5% share on VSS. The probe's configuration is the top's with a
-``[power]`` table of those sources added, run with ``--only power,ir`` into
-a folder of its own.
+A strap is 7,320 um long and 3 um wide. The chip grid must feed every
+strap at both its west and its east end. The probe ``make strap-end-probe``
+feeds each strap only there: ``flow/strap_end_probe.py`` reads the TopMetal2
+stripes from the routed top's DEF and writes the top's sign-off
+configuration with one power source at each end of each stripe (46 on
+``VDD``, 48 on ``VSS``), and the sign-off ``power`` and ``ir`` checks run on
+it into a folder of their own. On the top of run R26 (commit aeb0f60) at
+the sign-off power of 107.25 mW it gave 1.383% on ``VDD`` (16.6 mV, near
+the die centre in the north strip) and 1.264% on ``VSS`` (15.2 mV), within
+the top's 1.5% share. The straps fed at their ends therefore serve; a chip
+grid that also feeds them along their length, from bumps or pads on the
+straps, only adds margin. An earlier probe, on the top of commit b5d5f0b,
+gave 1.36% on ``VDD`` and 1.64% on ``VSS`` with 46 sources on each net; its
+configuration was not kept, so the difference on ``VSS`` is not traced.
 
 12. Power by group
 ==================
@@ -577,13 +582,14 @@ one.
 The following limits are known.
 
 * A copy of the kit's antenna deck that gives no credit for a diode joined
-  only by a higher metal flags three gates inside the tile's south element
-  SRAMs, one in the west SRAM and two in the east one, at cumulative ratios
-  of 214.2, 214.2 and 217.0 against 200 (tile of run R12). The kit's own
-  deck and sign-off pass.
+  only by a higher metal (``signoff help closing``) found three gates inside
+  the tile's south element SRAMs at cumulative ratios of 214.2 to 217.0
+  against 200 on the tile of run R15. On the tiles of runs R24 and R26 and
+  on the flat GDS of the top of R26 it finds none. Sign-off does not run
+  that copy; the kit's own deck passes.
 * Sign-off IR drop does not include the drop along the TopMetal2 straps of
-  the top. Fed at the strap ends only, the top's VSS drop is 1.64% against
-  its 1.5% share (probe, section 11).
+  the top. Fed at the strap ends only, the top drops 1.383% on ``VDD`` and
+  1.264% on ``VSS`` against its 1.5% share (probe on R26, section 11).
 * The sign-off power and IR runs take the SRAM control pins as independent
   and count only about half of the SRAM accesses (section 12).
 * The tile models' constraints follow the clock and data slews, but their

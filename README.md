@@ -20,33 +20,21 @@ profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
 
 ## Status
 
-Both levels give **SIGNOFF PASS** on the release layout, by `signoff run
---release` (run R26). The release run R26 built commit aeb0f60 from a fresh
-clone with an empty build folder and an empty HOME by `make signoff` on 8
-threads, in 4 h 23 min. Of its eleven parts, nine passed and two failed:
+Release 1.1 is signed off. The release run R27 built commit 2b202ef (tag
+`v1.1`) from a fresh clone with an empty build folder and an empty HOME by
+`make signoff` on 8 threads, in 4 h 12 min, and all eleven parts passed:
+both levels at SIGNOFF PASS, flat timing within every slack, budget and
+model tolerance, every own check, the simulations, the power groups and the
+hand-off set. On R27's build `signoff run --release` gave SIGNOFF PASS at
+both levels (section Releases). The record is `runs/r27_release_1_1.rst`.
 
-- **top-signoff** met every check, but reported `slack` as failed because
-  `signoff/pending` at that commit still held the two rows of R23's hold
-  miss, under which nothing failed any more. Commit 714859f removes those
-  rows and the other closed ones.
-- **handoff** failed in the read-back of the tile's constraint copies: the
-  project's check queried the net of each unconnected spare-cell output and
-  stopped on the tool's warnings. The figures it compared all equalled
-  sign-off's. The check now takes an output without a net as unloaded, and
-  `make handoff` on R26's build then passed, every one of the 24 slack figures of both levels equal to sign-off's to 1e-6 ns.
-
-On that build, in a clone of commit 714859f with the figures that R26
-recorded in `runs/signoff.csv`, `signoff run --release` gave
-`SIGNOFF PASS mbf_tile: 29 passed` and `SIGNOFF PASS vryheid_mbf: 30 passed`.
-
-`signoff/pending` holds one row, for a probe and not for sign-off:
-
-| open item | best figure | cause |
-|---|---|---|
-| TopMetal2 straps fed at their ends only (probe) | VSS 1.64% against the top's 1.5% share (commit b5d5f0b) | 3 um straps 7,320 um long; sign-off feeds them along their length, as the integration notes require of the chip grid |
+`signoff/pending` is empty. Its last row, the TopMetal2 straps fed only at
+their ends, closed when the probe `make strap-end-probe` on R26's top gave
+1.383% on VDD and 1.264% on VSS against the top's 1.5% share (integration
+notes, section 11).
 
 Closed in release 1.1 (records: `runs/r20_r23_release_1_1.rst`,
-`runs/r24_r26_release_1_1.rst`):
+`runs/r24_r26_release_1_1.rst`, `runs/r27_release_1_1.rst`):
 
 - **Station commands within budget.** The tile holds its port buffers at
   their pins, and flat timing of R26 puts the station commands (`seq_*`,
@@ -72,9 +60,9 @@ Closed in release 1.1 (records: `runs/r20_r23_release_1_1.rst`,
   integration notes, section 17, from R26's routed databases.
 - **Hand-off constraints** come with copies that need no file of the
   sign-off tool, read back in OpenSTA against sign-off's slack.
-- **Stricter antenna deck (probe).** On the tile of R26 it finds no gate
-  over its ratio (three gates at 214.2 to 217.0 against 200 on the R15
-  tile).
+- **Stricter antenna deck (probe).** On the tile of R26 and on the flat GDS
+  of R26's top it finds no gate over its ratio (three gates at 214.2 to
+  217.0 against 200 on the R15 tile).
 
 The figures below come from runs on one machine. A clean build of commit
 4df96e2 on a second machine, with the same scripts and thread count, moved
@@ -89,14 +77,15 @@ these figures against R15 and R17:
 | top's own clock spread, slow | 0.568 ns | 0.614 ns |
 | north strip spread, slow | 0.345 ns | 0.390 ns |
 
-Against that spread, R26 leaves 0.131 ns to the station-command budget,
-0.068 ns to the strip spread limit and 0.053 ns to the top's own spread
-limit. On this machine the tile of R26 and the development run R24 of the
-same scripts differ by 6 cells and 0.012 ns of setup.
+Against that spread, R27 leaves 0.128 ns to the station-command budget,
+0.069 ns to the strip spread limit and 0.054 ns to the top's own spread
+limit. On this one machine, R26 and R27 built the same scripts at 8 threads
+and differ by 3 tile cells, 15 top cells and at most 0.008 ns in each
+timing and clock-tree figure above (record of R27, section 2).
 
 The RTL is frozen at commit 8d0db63. The table below gives each target
 against the measured result, with its run (see `runs/runs.rst`). Every
-figure of R26 comes from commit aeb0f60.
+figure of R27 comes from commit 2b202ef.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -105,30 +94,30 @@ figure of R26 comes from commit aeb0f60.
 | pass-through latency | exactly 4 cycles | 4 (min and max) | top testbench, every run |
 | output bit-exact against the model | every delay setting | all 7 runs pass | top testbench |
 | tile sums bit-exact against the model | every run | all 6 runs pass, sum latency 8 cycles | tile testbench, R26 |
-| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R26 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R26 |
-| tile size (estimate) | about 15,000 cells | 15,476 synthesized, 19,850 placed | R26 |
-| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,818 placed | R26 |
-| tile utilization, routed | 51% to 52% | 51.72% (sign-off) | R26 |
-| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,585,520 and 12,783,355 um2 | R26 |
-| outline | about 4:1 | 7,320 x 1,746.36 um, 4.19:1 | R26 |
-| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R26 |
-| setup at 103 MHz, slow corner, flat | no negative slack | +1.316 ns | R26 |
-| hold, flat, slow and fast corners | no negative slack | +0.144 ns and +0.042 ns | R26 |
-| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.515 ns, +0.042 ns (fast) | R26 |
-| tile port budgets, four contexts | every group within budget | every group within; station commands 0.469 ns against 0.6 ns at worst | R26 |
-| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R26 |
-| setup, tile alone, slow corner | no negative slack | +1.298 ns | R26 |
-| hold, tile alone, fast | no negative slack | +0.073 ns | R26 |
-| setup, top with tile models, slow | no negative slack | +1.471 ns | R26 |
-| hold, top with tile models, fast | no negative slack | +0.042 ns in `func` and in `shift` | R26 |
-| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R26 |
-| static IR drop, tile and top added | at most 3% per rail | VDD 0.138%, VSS 0.245%, with the straps fed along their length | R26 |
-| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.835 ns, 1.318 ns | R26 |
-| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.171 ns, 0.050 ns, 0.282 ns | R26 |
-| south pair to the tiles' registers, flat | at most 0.25 ns | 0.087 ns slow, 0.104 ns fast | R26 |
-| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top, all 985 shift cycles | R26 |
-| no unknown control output after reset | four-state simulation passes | passes | R26 |
+| line and branch coverage | 90% each | top 99.4% and 96.7%, tile 100% and 100% | R27 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 93.3% and 90%, tile 100% and 80% | R27 |
+| tile size (estimate) | about 15,000 cells | 15,476 synthesized, 19,853 placed | R27 |
+| top size (estimate) | about 13,000 cells | 8,235 synthesized, 14,803 placed | R27 |
+| tile utilization, routed | 51% to 52% | 51.72% (sign-off) | R27 |
+| die area | at most 2,600,000 um2 tile, 12,840,000 um2 top | 2,585,520 and 12,783,355 um2 | R27 |
+| outline | about 4:1 | 7,320 x 1,746.36 um, 4.19:1 | R27 |
+| channels between tiles | at most 30 um, plain | 29.76 um, no cells | R27 |
+| setup at 103 MHz, slow corner, flat | no negative slack | +1.320 ns | R27 |
+| hold, flat, slow and fast corners | no negative slack | +0.149 ns and +0.043 ns | R27 |
+| scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.656 ns, +0.043 ns (fast) | R27 |
+| tile port budgets, four contexts | every group within budget | every group within; station commands 0.472 ns against 0.6 ns at worst | R27 |
+| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R27 |
+| setup, tile alone, slow corner | no negative slack | +1.302 ns | R27 |
+| hold, tile alone, fast | no negative slack | +0.070 ns | R27 |
+| setup, top with tile models, slow | no negative slack | +1.463 ns | R27 |
+| hold, top with tile models, fast | no negative slack | +0.043 ns in `func` and in `shift` | R27 |
+| DRC and LVS, tile and top | no marker, pins match | 0 markers and LVS passes at both levels | R27 |
+| static IR drop, tile and top added | at most 3% per rail | VDD 0.137%, VSS 0.242%, with the straps fed along their length | R27 |
+| clock insertion, flat, slow | at most 3.0 ns die, 1.5 ns tile | 2.833 ns, 1.318 ns | R27 |
+| clock spread, flat, slow | 0.25 ns in a tile, 0.15 ns between tiles, 0.35 ns in the north strip | 0.174 ns, 0.052 ns, 0.281 ns | R27 |
+| south pair to the tiles' registers, flat | at most 0.25 ns | 0.093 ns slow, 0.107 ns fast | R27 |
+| scan shift 25 MHz, every chain | every chain traced, `tx_code` and `tx_fire` at 0 | 12 chains pass on the routed top, all 985 shift cycles | R27 |
+| no unknown control output after reset | four-state simulation passes | passes | R27 |
 
 Sign-off times every path with the extracted parasitics of its own level
 and the kit's Liberty views of the SRAMs at each corner. Flat timing reads
@@ -137,15 +126,20 @@ the tile's Liberty models, which are models of the tile's layout.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`, which holds the records of its
-run. Its layout is that of run R26: `make signoff NUM_THREADS=8` on commit
-aeb0f60 from a fresh clone with an empty build folder and an empty HOME,
-15,758 s (4 h 23 min) on one machine of 15 cores, with other runs beside it
-at lower priority. The tagged commit differs from aeb0f60 in records,
-documents, `runs/signoff.csv`, `signoff/pending`, the CI's floorplan checks
-and the hand-off read-back's handling of unconnected outputs; no build step
-changed. `signoff run --release` on R26's build gave SIGNOFF PASS at both
-levels. The run's record is `runs/r24_r26_release_1_1.rst`.
+Release 1.1 is commit 2b202ef, tagged `v1.1`. Its layout is that of run
+R27: `make signoff NUM_THREADS=8` on that very commit from a fresh clone
+with an empty build folder and an empty HOME, 15,142 s (4 h 12 min) on one
+machine of 15 cores, all eleven parts passing. On R27's build, at commit
+2b202ef with the figures that R27 recorded, `signoff run --release` gave
+`SIGNOFF PASS mbf_tile: 29 passed` and `SIGNOFF PASS vryheid_mbf: 30 passed`. The run's record is
+`runs/r27_release_1_1.rst`; the later commit that holds it changes records,
+documents, `runs/signoff.csv`, `signoff/pending` and adds the strap-end
+probe, and no build step.
+
+An earlier build of the same scripts, R26 on commit aeb0f60, passed nine of
+the eleven parts: top sign-off failed on two stale pending rows and the
+hand-off read-back on warnings for unconnected spare outputs, both fixed in
+2b202ef (record `runs/r24_r26_release_1_1.rst`).
 
 Release 1.0 is commit b5d5f0b, tagged `v1.0`. It was built once from a
 fresh clone with an empty build folder by `make signoff` on 8 threads
@@ -175,6 +169,7 @@ pictures, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
 | `make own-checks` | tile utilization, channel widths, clock insertion and spread, and the summed IR drop |
 | `make power-groups` | flat power by group of cells at the slow and typical corners |
 | `make handoff` | the hand-off set of both levels in `build/handoff`, with constraint copies that need no sign-off file, read back by OpenROAD, KLayout and OpenSTA |
+| `make strap-end-probe` | probe, not sign-off: sign-off's `power` and `ir` checks on the routed top with its TopMetal2 straps fed only at their ends, in `build/probe_ir` |
 | `make spare-table RUN=Rnn` | the spare cell tables of the integration notes, from the routed databases of run `Rnn` |
 | `make cases` | the test cases from the reference model |
 

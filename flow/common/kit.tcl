@@ -45,3 +45,31 @@ proc open_stage {db srams sdc {corners {slow fast}}} {
     read_sdc $sdc
     apply_kit_settings
 }
+
+# Mirroring decided in a session of its own
+#
+# optimize_mirroring visits nets in an order that follows their addresses in
+# memory, which the multithreaded steps before it leave different from run to
+# run, so equal inputs gave different orientations (8,068 and 8,067 cells
+# mirrored in two runs of one tile stage). A fresh session that reads only the
+# database decides the same way every time. Its choices are applied here.
+proc optimize_mirroring_apart {base} {
+    set block [ord::get_db_block]
+    write_db $base.odb
+    exec env MIRROR_DB=$base.odb MIRROR_LIST=$base.txt \
+        openroad -exit -no_init -no_splash -threads 1 -log $base.log flow/common/mirror.tcl >@ stdout
+    set stream [open $base.txt]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        lassign $line name orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "mirroring: no instance $name"
+        }
+        $inst setLocationOrient $orient
+        incr count
+    }
+    close $stream
+    file delete $base.odb
+    puts "Mirroring       $count cells turned, as decided in [file tail $base.log]"
+}

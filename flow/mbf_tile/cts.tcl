@@ -117,7 +117,7 @@ foreach blockage [$block getBlockages] {
 repair_timing -hold -hold_margin 0.05
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart build/mbf_tile/cts_mirror
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -56,6 +56,9 @@ for cell in streamed.each_cell():
         print(f"[ERROR] cell {cell.name} is not placed in {top}")
         errors += 1
 
-streamed.write(out)
+# Without time stamps, equal layouts give equal streams
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(out, options)
 print(f"[INFO] wrote {out}, {streamed.cells()} cells")
 sys.exit(1 if errors else 0)

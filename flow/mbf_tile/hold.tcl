@@ -121,7 +121,7 @@ foreach corner {slow fast} {
 }
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart build/mbf_tile/hold_mirror
 check_placement -verbose
 
 global_route -end_incremental

@@ -129,7 +129,7 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart build/mbf_tile/place_mirror
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ TILE_BUILD := build/mbf_tile
 TILE_FLOW  := flow/mbf_tile
 TILE_RTL   := rtl/mbf_pkg.sv rtl/lib/mbf_sram_1024x64.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC   := constraints/mbf_tile/func.sdc
-TILE_KIT   := flow/common/kit.tcl
+TILE_KIT   := flow/common/kit.tcl flow/common/mirror.tcl
 
 .PHONY: mbf_tile-synth mbf_tile-floorplan mbf_tile-pins mbf_tile-scan \
         mbf_tile-pdn mbf_tile-place mbf_tile-views mbf_tile-image \

@@ -499,7 +499,7 @@ repair_hold_inside 0.05
 
 join_fences
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart build/vryheid_mbf/cts_mirror
 check_placement -verbose
 
 estimate_parasitics -placement

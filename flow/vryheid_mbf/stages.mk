@@ -9,7 +9,7 @@ TOP_BUILD    := build/vryheid_mbf
 TOP_FLOW     := flow/vryheid_mbf
 TOP_SDC      := constraints/vryheid_mbf/func.sdc
 TOP_RTL      := rtl/mbf_pkg.sv rtl/lib/mbf_sram_256x32.sv rtl/lib/mbf_sync.sv $(sort $(wildcard rtl/top/*.sv))
-TOP_SCRIPTS  := $(TOP_FLOW)/load.tcl flow/common/kit.tcl $(TOP_SDC)
+TOP_SCRIPTS  := $(TOP_FLOW)/load.tcl flow/common/kit.tcl flow/common/mirror.tcl $(TOP_SDC)
 
 # The tile enters as its abstract and timing models
 TOP_TILE_VIEWS ?= build/mbf_tile/views

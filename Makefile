@@ -21,6 +21,7 @@ all: vryheid_mbf-place
 # ----------------------------------------------------------------------------
 -include flow/mbf_tile/stages.mk
 -include flow/vryheid_mbf/stages.mk
+-include eco/eco.mk
 include tests/sim.mk
 include flow/checks/checks.mk
 
@@ -33,9 +34,11 @@ cases:
 # ----------------------------------------------------------------------------
 # Testbench, mutants and early constraint checks
 # ----------------------------------------------------------------------------
+# The top's mutants and coverage are judged on the RTL as changed (eco-test).
 test:
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mbf_tile.test
-	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/vryheid_mbf.test
+	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/vryheid_mbf.test
+	$(MAKE) --no-print-directory eco-test
 
 early: mbf_tile-place mbf_tile-views vryheid_mbf-place
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(NUM_THREADS) --early build/mbf_tile/place.odb

@@ -112,6 +112,7 @@ firing's first strobe in cycle 0, with zone delay Z and pulse length N.
    strobe of zone sample t               4(Z + t)
    word of zone sample t (firing 3)      4(Z + t) + 13, ``beam_valid`` high
    last cycle of the firing              4(Z + 1023) + 3
+   ``GROUP_DONE`` reads 1 (firing 3)     4(Z + 1023) + 4, also in a silent firing
    ====================================  ========================================
 
 A word whose element delays are all zero and fine phases zero carries the
@@ -139,7 +140,9 @@ the written value, not the working copy that a running group uses.
                                                     firing; [3] SWAP_PENDING; [4] ACTIVE_BANK;
                                                     [5] SILENT, from a strobe error to the
                                                     next group start;
-                                                    [8] OVERRUN (W1C); [9] STROBE_ERROR (W1C)
+                                                    [8] OVERRUN (W1C); [9] STROBE_ERROR (W1C);
+                                                    [10] GROUP_DONE (W1C), firing 3 of a group
+                                                    has ended
    0x008         TIMING       RW      0x0000_0100   [7:0] PULSE_CYCLES; [15:8] ZONE_DELAY,
                                                     a write of 0 stores 1
    0x00C         GROUPS       RW      0xE4E4_E4E4   [2e+1:2e] virtual transmit group of element e
@@ -216,7 +219,11 @@ register, memory or event.
    trigger during a silent firing              same as in a normal firing
    strobe missing or misplaced                 STROBE_ERROR set, group abandoned as in section
                                                4.5 of the specification
-   W1C of a flag in the cycle it is set        the flag stays set
+   end of firing 3                             GROUP_DONE set, in a normal or an abandoned group
+   next trigger accepted before GROUP_DONE     GROUP_DONE stays 1 until a write of 1 clears it,
+   is read                                     while BUSY reads 1 again
+   W1C of OVERRUN, STROBE_ERROR or             the flag stays set
+   GROUP_DONE in the cycle it is set
    delay changes between depth steps           exact: each step uses its own code and the slot 1
                                                read gives the partner at the step's first sample
    new tile number written during firing 3     the words of that group keep the old number

@@ -132,7 +132,9 @@ The table below states what each reset does when it is asserted alone.
    ``beam_*``                  0 from the third edge after the fall, the       not affected
                                fourth if the fall misses setup
    sequencer, firing index     idle, next firing is firing 0                   not affected, the group runs on
-   APB registers, flags        reset values (section 8)                        not affected
+   APB registers               reset values (section 8)                        not affected
+   sticky flags                0 (``OVERRUN``, ``STROBE_ERROR`` and            kept, and set as usual while
+                               ``GROUP_DONE``)                                 ``presetn`` is low
    swap request                cleared, bank 0 active                          not affected
    profile SRAM contents       kept                                            kept
    pass-through bus            forwarded, exactly four cycles                  not affected
@@ -227,6 +229,18 @@ supervised and set ``STROBE_ERROR``. After firing 3 of the abandoned group the
 next trigger starts firing 0 of a new group. A missing strobe thus costs
 exactly one group, and every block that received the same triggers stays on
 the same Hadamard row.
+
+4.6 End of a group
+------------------
+
+The sticky flag ``GROUP_DONE`` is set when firing 3 of a group ends, after
+the last cycle of its zone, and reads 1 from the next cycle on. An abandoned
+group sets it in the same cycle as a normal one, because its silent firings
+also end by count, and ``STROBE_ERROR`` tells the two apart. Firmware should
+wait for this flag rather than poll ``BUSY`` at the end of a group, because
+``BUSY`` reads 1 again as soon as the next trigger is pending. A write of 1
+clears the flag, but not in the cycle in which it is set, so no group end is
+lost.
 
 5. Element tile
 ===============
@@ -744,3 +758,13 @@ levels through sign-off and flat timing called for no RTL change. Line and
 branch coverage were then 99.4% and 96.7% at the top and 100% and 95.5% in
 the tile. A later RTL change needs a reason from a report, a review or a
 failing test.
+
+One RTL change has been made since freeze, the flag ``GROUP_DONE`` in
+``STATUS`` bit 10 (section 4.6). It was requested because firmware needs to
+know when the last firing of a group has ended, and ``BUSY`` cannot tell it
+without a race. The change adds one flip-flop with its set and clear logic to
+the registers and one decode of the end of firing 3 to the sequencer, and
+changes no other signal. It is made as a metal-only engineering change on
+the release 1.1 layout. The frozen RTL stays as it is, so that the release
+database can still be rebuilt, and the RTL change is kept as a patch in
+``eco/`` that is applied to a copy of the frozen RTL.

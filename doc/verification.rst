@@ -41,7 +41,20 @@ The runs are listed below.
                            and 3, silent firings to the end of the group
    ``+test=trigger``       trigger rising in each cycle of the strobe period, overrun,
                            triggers in the first cycles after a reset
+   ``+test=groupdone``     ``GROUP_DONE`` from reset, read in the last cycle of a normal
+                           and an abandoned group and in the cycle after, writes of 0,
+                           of other bits and to other registers, a clear after the set
+                           and one in the cycle of the set, ``presetn`` and ``rst_n``
    ======================  ==============================================================
+
+Some script records place an APB access in a given ``clk`` cycle of a
+firing. The testbench holds one rise of ``pclk`` back until 1 ns after the
+falling ``clk`` edge, so that the request rises half a cycle clear of the
+synchronizer, and the ``clk`` side performs the access three cycles after
+the cycle in which the request rose. That delay belongs to the crossing as
+built and is not specified. It is pinned by the reads of STATUS in the last
+cycle of firing 3 and in the cycle after, which must see BUSY at 1 and then
+at 0, and the clear that lands on the set of ``GROUP_DONE`` relies on it.
 
 1.2 Tile testbench
 ------------------
@@ -152,6 +165,35 @@ The run reported the sum in each of its four cycles and ended in a failure:
 A run whose cases are missing (``+test=nosuch``) fails with ``no script for
 run 'nosuch'``.
 
+The run ``groupdone`` failed with 10 errors on the RTL before ``GROUP_DONE``
+was added, every one a read of STATUS that expected bit 10. With the flag in
+place it fails on a copy of its cases in which the read in the cycle after
+the second group expects the flag clear (the recipe is beside the run in
+``model/generate_cases.py``):
+
+.. code-block:: text
+
+   ERROR cycle 37919: read of 004 in cycle 4100 of the firing gave 00000410, expected 00000010 under mask ffffffff
+   BENCH FAIL: 1 errors in run groupdone
+
+The faults below were also planted by hand in a copy of the RTL and run
+through ``groupdone``.
+
+.. table:: GROUP_DONE faults planted by hand
+
+   ==================================================  ==============================================
+   fault                                               result
+   ==================================================  ==============================================
+   a clear in the cycle of the set wins                fails at the reads after the last group
+   set at the end of every firing                      fails at the reads in the last cycle of a group
+   set one cycle late                                  fails at the reads in the cycle after a group
+                                                       and after the clear in that cycle
+   set only when the group was not abandoned           fails after both abandoned groups
+   reset of the flag removed                           fails at the read after ``rst_n``
+   cleared by a write of bit 10 to any register        fails after the write to GROUPS
+   cleared by bit 9 of a STATUS write                  fails at four reads
+   ==================================================  ==============================================
+
 2. Other simulations
 ====================
 
@@ -211,13 +253,17 @@ The tile testbench catches the first three kinds at the tile's own ports
 3.2 Tile
 --------
 
-With the tile testbench, the tile's draw of sign-off caught 30 of 30 mutants
-over all modules (at least 26 required) and 16 of 20 in control logic (at
-least 14 required). The four survivors are listed below. Each makes the bank
-read more often or the interpolator load in firings 0 to 2, and no output
-takes the result. The tile sum register loads only for firing 3 samples,
-every firing 3 sample reloads the interpolator before its value is formed,
-and a word below address zero is zeroed after the read.
+With the tile testbench, the tile's draw of sign-off (``signoff run
+signoff/mbf_tile.toml --only mutants,coverage``) caught 30 of 30 mutants over
+all modules (at least 26 required) and 16 of 20 in control logic (at least 14
+required). One control mutant, ``bank_enable_q`` stuck at 1 in element 0
+(``mbf_element.sv`` line 104), changes only the pins of an idle bank. Sign-off
+set it aside by rule, without proof, and drew another. The four survivors are
+listed below. Each makes the bank read more often or the interpolator load in
+firings 0 to 2, and no output takes the result. The tile sum register loads
+only for firing 3 samples, every firing 3 sample reloads the interpolator
+before its value is formed, and a word below address zero is zeroed after the
+read.
 
 .. table:: Surviving tile mutants
 
@@ -237,12 +283,64 @@ and a word below address zero is zeroed after the read.
                                                        words the slot 3 read replaces before use
    ==================================================  ==============================================
 
-Three further draws (``--seed 1`` to ``--seed 3``) passed both bars and left
-11 survivors of the same kinds. They are reads below address zero, a read in
-the write slot or with the read enable held at 1, a read in the firing 0 slot
-whose word the update ignores, interpolator loads in firings 0 to 2, the
-partner read at every sample, and a stuck bit of the firing index that makes
-firing 1 decode like firing 3 inside the element.
+The same command was run with ``--seed 1``, ``--seed 2`` and ``--seed 3`` for
+three further draws, named below by their seed. Every draw passed both bars,
+and the tile's coverage was 100% of 104 lines and 100% of 44 branches in each.
+The results are listed below, with the time of the mutant check on three
+threads.
+
+.. table:: Tile mutant draws
+
+   ============  ==============  ==============  ==========  =========  ======
+   draw          all modules     control logic   set aside   survivors  time
+   ============  ==============  ==============  ==========  =========  ======
+   default       30 of 30        16 of 20        1           4          58 s
+   seed 1        28 of 30        19 of 20        0           3          50 s
+   seed 2        29 of 30        18 of 20        2           3          62 s
+   seed 3        28 of 30        17 of 20        1           5          54 s
+   ============  ==============  ==============  ==========  =========  ======
+
+The mutants set aside in the further draws are bit 3 of the bank address
+inverted at the macro pins in element 2, ``phase[2]`` stuck at 1 as the
+condition of the idle address in element 1 (line 92), and the lost reset of
+``bank_write_q`` in element 2 (line 105). The 11 survivors of the further
+draws are of the same kinds as those of the default draw and are listed
+below.
+
+.. table:: Survivors of the further draws
+
+   ==================================================  =========  ==============================================
+   mutant                                              draw       why no port shows it
+   ==================================================  =========  ==============================================
+   ``partner_addr[10]`` stuck at 0 in the slot 1 read  seed 1     a partner read below address zero, whose word
+   enable of element 1 (line 88)                                  the interpolator zeroes
+   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 1     firing 1 decodes like firing 3 inside the
+   element 0 (line 58)                                            element, and its extra reads and interpolator
+                                                                  loads are all reloaded in firing 3 before use
+   the read enable after the ``phase[1]`` branch       seed 1     a read in slot 3 of every firing and in every
+   stuck at 1 in element 2 (line 89)                              cycle between firings, whose words the slot 0
+                                                                  read replaces or nothing takes
+   ``decoding`` stuck at 1 in the interpolator         seed 2     a capture of the fine phase in firings 0 to 2,
+   capture of element 2 (line 168)                                which every firing 3 sample repeats before use
+   read enable of the ``phase[1]`` branch stuck at 1   seed 2,    a read with the write in slot 2, which the
+   in element 1 (line 89)                              seed 3     macro serves as a write-through whose word the
+                                                                  slot 3 read replaces before use
+   ``bank_read_q`` stuck at 1 in element 0 (line 104)  seed 2     as above, since the macro reads only while
+                                                                  enabled
+   ``command_firing != 2'd0`` stuck at 1 in element 0  seed 3     a slot 0 read in firing 0, whose word the
+   (line 83)                                                      update ignores
+   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 3     as for element 0
+   element 2 (line 58)
+   ``bank_read_q`` stuck at 1 in element 1 (line 104)  seed 3     a read with the write in slot 2, as above
+   ``step_q`` stuck at 1 in element 3 (line 46)        seed 3     the partner read and tap load at every firing
+                                                                  3 sample, whose word equals the one that is
+                                                                  reused within a step
+   ==================================================  =========  ==============================================
+
+The bank schedule of section 5.1 of the specification is not checked at the
+macro pins. Sign-off's design check rejects a testbench that binds a monitor
+into the design or reaches inside it, and the tile's ports do not show the
+bank enables, so these mutants stay as survivors.
 
 The mutants below were also planted by hand in a copy of the RTL and run
 through all six runs.

@@ -263,9 +263,6 @@ foreach net $wired {
 }
 global_route -end_incremental -verbose
 
-# The islands lie 366 um apart, and a long wire to a spare's input can break
-# the antenna rule. No diode may be added, so the router hops layers instead.
-repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 
 write_db $out/grt.odb
 estimate_parasitics -global_routing
@@ -308,14 +305,35 @@ if {$setup < 0 || $hold < 0} {
 detailed_route -output_drc $reports/group_done_drc.rpt -droute_end_iter 64 -verbose 1
 
 write_db $out/route.odb
+set antenna_rerouted {}
 
-# A net that breaks the antenna rule after detailed routing, a neighbour that
-# the router moved included, gets jumpers to a higher layer and is routed
-# again, for up to three rounds. No diode may be added, so a fault left after
-# that stops the stage.
+# Detailed routing moves some neighbours of the new wires, and a moved net
+# can break the antenna rule with a long Metal3 run. No diode may be added,
+# so such a net is routed again on Metal4 and above, where its long wire
+# joins the driver in the same layer as the gate. The jumpers of
+# repair_antennas -jumper_only did not clear these nets, because it judges
+# only nets that still have their detailed wires. Up to three rounds.
+proc antenna_nets {report} {
+    if {![check_antennas -report_file $report]} {
+        return {}
+    }
+    set stream [open $report]
+    set names [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $stream]] {set name}]
+    close $stream
+    return $names
+}
 for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $reports/group_done_antennas_$round.rpt]} break
-    repair_antennas sg13g2_antennanp -jumper_only -iterations 1
+    set faulty [antenna_nets $reports/group_done_antennas_$round.rpt]
+    if {[llength $faulty] == 0} break
+    puts "group_done: antenna round $round on [llength $faulty] nets: $faulty"
+    lappend antenna_rerouted {*}$faulty
+    set_routing_layers -signal Metal4-TopMetal1 -clock Metal2-TopMetal1
+    global_route -start_incremental
+    foreach name $faulty {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
     detailed_route -output_drc $reports/group_done_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -344,5 +362,6 @@ foreach corner {slow fast} delay {max min} {
 }
 set setup [new_path_slack $new_pins max slow]
 set hold  [new_path_slack $new_pins min fast]
+puts_report $report "Nets routed again on Metal4 and above for the antenna rule: [lsort -unique $antenna_rerouted]"
 puts_report $report [format "New paths' setup %.3f ns and hold %.3f ns on extracted wires" $setup $hold]
 puts [format "group_done: new paths' setup %.3f ns and hold %.3f ns on extracted wires" $setup $hold]

@@ -195,9 +195,10 @@ pin-table:
 #     t = t.replace('\n    - rst_n ( PIN rst_n )', '\n    - rst_n ( PIN rst_n ) ( spare_0_nand2 A )', 1); \
 #     open('build/checks/spare_moved.def', 'w').write(t)"
 #   python3 flow/handoff/spare_table.py --run R20 --tile-def build/checks/spare_moved.def
+SPARE_TOP_DEF ?= build/eco/final.def
 spare-table:
 	@test -n "$(RUN)" || { echo "spare-table: give RUN, the run that routed both levels"; exit 1; }
-	python3 flow/handoff/spare_table.py --run $(RUN) --update doc/integration.rst
+	python3 flow/handoff/spare_table.py --run $(RUN) --top-def $(SPARE_TOP_DEF) --update doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration

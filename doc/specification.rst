@@ -99,8 +99,8 @@ are asynchronous and meet only in the APB handshake and the reset
 synchronizers (section 9).
 
 The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
-0. In ``shift`` both are 1, every flip-flop is on a scan chain, and both
-clocks shift at 25 MHz. Each chain holds the flip-flops of one clock domain.
+0. In ``shift`` both are 1, every flip-flop but the ``GROUP_DONE`` flag
+(section 14) is on a scan chain, and both clocks shift at 25 MHz. Each chain holds the flip-flops of one clock domain.
 ``scan_mode`` bypasses the reset synchronizers and holds the pulser outputs
 at 00.
 

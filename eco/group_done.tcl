@@ -33,21 +33,24 @@ set rdata10      {u_registers/apb_rdata[10]$_DFFE_PP_ D}
 
 # Spare gates: name, kind, the anchor whose nearest free island takes it,
 # then each input pin with its signal. A signal is a pin above, a new net
-# (a bare name), or the island's own tie net (hi, lo).
+# (a bare name), or the island's own tie net (hi, lo). Gates take their
+# islands in this order. The read path comes first, because it lies on the
+# profile SRAM's read path to the read data register, the top's longest.
 set sequencer_anchor {u_sequencer/firing[0]$_SDFFE_PN0P_}
 set register_anchor  {u_registers/overrun_q$_SDFF_PN0_}
+set read_anchor      {u_registers/apb_rdata[10]$_DFFE_PP_}
 set gates [list \
-    firing3_n    nand2 $sequencer_anchor [list A $firing0 B $firing1] \
-    set          nor2  $sequencer_anchor [list A firing3_n B $zone_end_n] \
-    write_n      nand2 $register_anchor  [list A $status_index B $reg_write] \
-    clear_n      mux2  $register_anchor  [list S $wdata10 A0 hi A1 write_n] \
-    clear_reset  nand2 $register_anchor  [list A clear_n B core_rst_n] \
+    rdata        mux2  $read_anchor      [list S read A0 $rdata10 A1 hi] \
+    read         nor2  $read_anchor      [list A read_n B flag_n] \
+    read_n       nand2 $read_anchor      [list A $status_index B $reg_read] \
+    flag         flop  $register_anchor  [list D next] \
     hold         nor2  $register_anchor  [list A flag_n B clear_reset] \
     next         mux2  $register_anchor  [list S set A0 hold A1 core_rst_n] \
-    flag         flop  $register_anchor  [list D next] \
-    read_n       nand2 $register_anchor  [list A $status_index B $reg_read] \
-    read         nor2  $register_anchor  [list A read_n B flag_n] \
-    rdata        mux2  $register_anchor  [list S read A0 $rdata10 A1 hi] \
+    clear_reset  nand2 $register_anchor  [list A clear_n B core_rst_n] \
+    write_n      nand2 $register_anchor  [list A $status_index B $reg_write] \
+    clear_n      mux2  $register_anchor  [list S $wdata10 A0 hi A1 write_n] \
+    firing3_n    nand2 $sequencer_anchor [list A $firing0 B $firing1] \
+    set          nor2  $sequencer_anchor [list A firing3_n B $zone_end_n] \
 ]
 
 # Output pin of each kind. Only the flop's inverted output is read.

@@ -86,7 +86,7 @@ def draw(path, box, width, height):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.show_layout(picture, False)
+    view.show_layout(picture.dup(), False)
     view.clear_layers()
     styles = [(label, color, 0) for label, color, _ in GROUPS]
     styles += [("used spares", 0xff0000, 1), ("new nets", 0xd000d0, 0), ("die", 0x000000, 1)]

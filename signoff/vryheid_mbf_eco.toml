@@ -17,8 +17,9 @@ gds   = "build/eco/final.gds"
 [frozen]
 start  = "build/vryheid_mbf/final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4",
-          "Metal5", "TopVia1", "TopMetal1"]
+# The held layers: the change is wired on Metal1 to TopMetal1, and the
+# TopMetal2 grid stays as released
+layers = ["TopVia2", "TopMetal2"]
 reason = "GROUP_DONE is wired from spare cells of the routed top, whose cells, fill, pins and TopMetal2 stay as released"
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,8 @@ KINDS = {
     "tielo": ("sg13g2_tielo", {}),
 }
 TIE_OUTPUTS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+OUTPUTS = {"nand2": ("Y",), "nor2": ("Y",), "inv": ("Y",), "mux2": ("X",), "buf": ("X",),
+           "flop": ("Q", "Q_N")}
 
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
 COMPONENT = re.compile(r"(\S+) (\S+)(?: .*?)? \+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -121,6 +123,13 @@ def islands_of(level, masters, spares, pin_nets, net_pins):
         if missing:
             raise Fault(f"{level}: island {island} lacks {', '.join(missing)}")
         for kind, name in cells.items():
+            # A spare whose output drives a load is used by a fix, and its
+            # inputs are then the fix's. A free one keeps every input tied.
+            loads = [other for pin in OUTPUTS.get(kind, ())
+                     for other in net_pins.get(pin_nets.get((name, pin)), []) if other[0] != name]
+            spares[name]["used"] = bool(loads)
+            if loads:
+                continue
             for pin, tie in KINDS[kind][1].items():
                 net = pin_nets.get((name, pin))
                 if net is None:
@@ -170,8 +179,20 @@ def block(run, levels):
             for kind in KINDS:
                 name = cells[kind]
                 spare = spares[name]
-                rows.append([f"``{name}``", str(island), spare["master"], f"{spare['x']:,.2f}", f"{spare['y']:,.2f}"])
-        lines += rst_table(f"Spare cells of {level}", ["instance", "island", "cell", "x (um)", "y (um)"], rows)
+                rows.append([f"``{name}``", str(island), spare["master"], f"{spare['x']:,.2f}", f"{spare['y']:,.2f}",
+                             "used" if spare["used"] else "free"])
+        lines += rst_table(f"Spare cells of {level}", ["instance", "island", "cell", "x (um)", "y (um)", "state"], rows)
+        used = {island: [kind for kind in KINDS if spares[cells[kind]]["used"]] for island, cells in islands.items()}
+        if any(used.values()):
+            lines += ["", f"The fix uses {sum(len(kinds) for kinds in used.values())} of these cells. "
+                      "The table below gives the gates left free in each island that it uses.", ""]
+            rows = []
+            for island, kinds in sorted(used.items()):
+                if kinds:
+                    free = [kind for kind in KINDS if kind not in kinds and not kind.startswith("tie")]
+                    rows.append([str(island), ", ".join(kinds), ", ".join(free) or "none"])
+            lines += rst_table(f"Spares left in the islands that the fix uses ({level})",
+                               ["island", "used", "left"], rows)
     lines.append(END)
     return "\n".join(lines) + "\n"
 

@@ -59,9 +59,16 @@ ci: test fourstate-sim early check-floorplan
 # that fails. The tile's views are written from its sign-off parasitics, so
 # they follow the tile's sign-off run. The summary is in
 # build/signoff_summary.txt and each part's output in build/parts/.
+#
+# The top that ships is the release 1.1 top with the GROUP_DONE change, so
+# the parts after the base layout judge the changed top. The base itself
+# is held to the changed top by the [frozen] table of its sign-off, and
+# part-top-signoff judges it alone where that is wanted.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_PARTS  := tile-layout tile-signoff tile-views top-layout top-signoff \
+SIGNOFF_PARTS  := tile-layout tile-signoff tile-views top-layout eco-layout eco-signoff \
                   fourstate-sim scan-shift-sim flat-timing own-checks power-groups handoff
+
+ECO_PARTS_SETTINGS := TOP_OUT=build/signoff/vryheid_mbf_eco CHECK_TOP_FINAL=build/eco/final.odb
 
 .PHONY: $(addprefix part-,$(SIGNOFF_PARTS))
 
@@ -94,23 +101,31 @@ part-top-layout:
 part-top-signoff:
 	$(SIGNOFF) run signoff/vryheid_mbf.toml -j $(NUM_THREADS) $(SIGNOFF_RECORD)
 
+part-eco-layout:
+	$(MAKE) eco-source eco-synth eco-layout eco-gds eco-image
+
+part-eco-signoff:
+	$(MAKE) eco-signoff
+
 part-fourstate-sim:
-	$(MAKE) fourstate-sim
+	$(MAKE) eco-source
+	$(MAKE) fourstate-sim FOURSTATE_ROOT=build/eco/src
 
 part-scan-shift-sim:
-	$(MAKE) scan-shift-sim
+	$(MAKE) scan-shift-sim SCAN_TOP_DB=build/eco/final.odb
 
 part-flat-timing:
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing $(ECO_PARTS_SETTINGS)
 
 part-own-checks:
-	$(MAKE) own-checks
+	$(MAKE) own-checks $(ECO_PARTS_SETTINGS)
 
 part-power-groups:
-	$(MAKE) power-groups
+	$(MAKE) power-groups $(ECO_PARTS_SETTINGS)
 
 part-handoff:
-	$(MAKE) handoff
+	$(MAKE) handoff HANDOFF_TOP_GDS=build/eco/final.gds HANDOFF_TOP_ALONE=build/eco/final_top.gds \
+		HANDOFF_TOP_DEF=build/eco/final.def HANDOFF_TOP_OUT=build/signoff/vryheid_mbf_eco
 
 # ----------------------------------------------------------------------------
 # Probe, not sign-off: the top's IR drop with its TopMetal2 straps fed only at

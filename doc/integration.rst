@@ -665,379 +665,395 @@ The tables below are written by ``flow/handoff/spare_table.py`` from the
 routed DEF of both levels (``make spare-table RUN=<run>``) and must be
 written again after every rebuild. The script stops if a level has no spare,
 if an island lacks a kind, if an input is not on the tie cell that the
-table above gives, or if a flip-flop's clock pin is open. A spare that a fix has used no longer
-has its inputs tied, so the tables describe the build before any fix.
+table above gives, or if a flip-flop's clock pin is open. A spare whose output drives a load is
+marked used, and its inputs are then the fix's, so only free spares are held
+to their ties. The top's table is written from the changed top, whose
+``GROUP_DONE`` fix (specification, section 4.6) uses 11 spares in four
+islands, and a last table gives the gates left free in those islands.
 
 .. begin generated spare tables
-.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/vryheid_mbf/final.def (R26). Do not edit by hand.
+.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/eco/final.def (R30). Do not edit by hand.
 
-In run R26 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
+In run R30 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of mbf_tile
 
-   ==================  ======  ==============  ========  ======
-   instance            island  cell            x (um)    y (um)
-   ==================  ======  ==============  ========  ======
-   ``spare_0_nand2``   0       sg13g2_nand2_1  109.92    461.16
-   ``spare_0_nor2``    0       sg13g2_nor2_1   111.84    461.16
-   ``spare_0_inv``     0       sg13g2_inv_1    113.76    461.16
-   ``spare_0_mux2``    0       sg13g2_mux2_1   117.12    461.16
-   ``spare_0_buf``     0       sg13g2_buf_1    115.20    461.16
-   ``spare_0_flop``    0       sg13g2_dfrbp_1  109.92    464.94
-   ``spare_0_tiehi``   0       sg13g2_tiehi    108.00    461.16
-   ``spare_0_tielo``   0       sg13g2_tielo    108.00    464.94
-   ``spare_1_nand2``   1       sg13g2_nand2_1  334.08    461.16
-   ``spare_1_nor2``    1       sg13g2_nor2_1   336.00    461.16
-   ``spare_1_inv``     1       sg13g2_inv_1    337.92    461.16
-   ``spare_1_mux2``    1       sg13g2_mux2_1   341.28    461.16
-   ``spare_1_buf``     1       sg13g2_buf_1    339.36    461.16
-   ``spare_1_flop``    1       sg13g2_dfrbp_1  334.08    464.94
-   ``spare_1_tiehi``   1       sg13g2_tiehi    332.16    461.16
-   ``spare_1_tielo``   1       sg13g2_tielo    332.16    464.94
-   ``spare_2_nand2``   2       sg13g2_nand2_1  557.76    461.16
-   ``spare_2_nor2``    2       sg13g2_nor2_1   559.68    461.16
-   ``spare_2_inv``     2       sg13g2_inv_1    561.60    461.16
-   ``spare_2_mux2``    2       sg13g2_mux2_1   564.96    461.16
-   ``spare_2_buf``     2       sg13g2_buf_1    563.04    461.16
-   ``spare_2_flop``    2       sg13g2_dfrbp_1  557.76    464.94
-   ``spare_2_tiehi``   2       sg13g2_tiehi    555.84    461.16
-   ``spare_2_tielo``   2       sg13g2_tielo    555.84    464.94
-   ``spare_3_nand2``   3       sg13g2_nand2_1  781.92    461.16
-   ``spare_3_nor2``    3       sg13g2_nor2_1   783.84    461.16
-   ``spare_3_inv``     3       sg13g2_inv_1    785.76    461.16
-   ``spare_3_mux2``    3       sg13g2_mux2_1   789.12    461.16
-   ``spare_3_buf``     3       sg13g2_buf_1    787.20    461.16
-   ``spare_3_flop``    3       sg13g2_dfrbp_1  781.92    464.94
-   ``spare_3_tiehi``   3       sg13g2_tiehi    780.00    461.16
-   ``spare_3_tielo``   3       sg13g2_tielo    780.00    464.94
-   ``spare_4_nand2``   4       sg13g2_nand2_1  1,006.08  461.16
-   ``spare_4_nor2``    4       sg13g2_nor2_1   1,008.00  461.16
-   ``spare_4_inv``     4       sg13g2_inv_1    1,009.92  461.16
-   ``spare_4_mux2``    4       sg13g2_mux2_1   1,013.28  461.16
-   ``spare_4_buf``     4       sg13g2_buf_1    1,011.36  461.16
-   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,006.08  464.94
-   ``spare_4_tiehi``   4       sg13g2_tiehi    1,004.16  461.16
-   ``spare_4_tielo``   4       sg13g2_tielo    1,004.16  464.94
-   ``spare_5_nand2``   5       sg13g2_nand2_1  1,230.24  461.16
-   ``spare_5_nor2``    5       sg13g2_nor2_1   1,232.16  461.16
-   ``spare_5_inv``     5       sg13g2_inv_1    1,234.08  461.16
-   ``spare_5_mux2``    5       sg13g2_mux2_1   1,237.44  461.16
-   ``spare_5_buf``     5       sg13g2_buf_1    1,235.52  461.16
-   ``spare_5_flop``    5       sg13g2_dfrbp_1  1,230.24  464.94
-   ``spare_5_tiehi``   5       sg13g2_tiehi    1,228.32  461.16
-   ``spare_5_tielo``   5       sg13g2_tielo    1,228.32  464.94
-   ``spare_6_nand2``   6       sg13g2_nand2_1  1,453.92  461.16
-   ``spare_6_nor2``    6       sg13g2_nor2_1   1,455.84  461.16
-   ``spare_6_inv``     6       sg13g2_inv_1    1,457.76  461.16
-   ``spare_6_mux2``    6       sg13g2_mux2_1   1,461.12  461.16
-   ``spare_6_buf``     6       sg13g2_buf_1    1,459.20  461.16
-   ``spare_6_flop``    6       sg13g2_dfrbp_1  1,453.92  464.94
-   ``spare_6_tiehi``   6       sg13g2_tiehi    1,452.00  461.16
-   ``spare_6_tielo``   6       sg13g2_tielo    1,452.00  464.94
-   ``spare_7_nand2``   7       sg13g2_nand2_1  1,678.08  461.16
-   ``spare_7_nor2``    7       sg13g2_nor2_1   1,680.00  461.16
-   ``spare_7_inv``     7       sg13g2_inv_1    1,681.92  461.16
-   ``spare_7_mux2``    7       sg13g2_mux2_1   1,685.28  461.16
-   ``spare_7_buf``     7       sg13g2_buf_1    1,683.36  461.16
-   ``spare_7_flop``    7       sg13g2_dfrbp_1  1,678.08  464.94
-   ``spare_7_tiehi``   7       sg13g2_tiehi    1,676.16  461.16
-   ``spare_7_tielo``   7       sg13g2_tielo    1,676.16  464.94
-   ``spare_8_nand2``   8       sg13g2_nand2_1  109.92    714.42
-   ``spare_8_nor2``    8       sg13g2_nor2_1   111.84    714.42
-   ``spare_8_inv``     8       sg13g2_inv_1    113.76    714.42
-   ``spare_8_mux2``    8       sg13g2_mux2_1   117.12    714.42
-   ``spare_8_buf``     8       sg13g2_buf_1    115.20    714.42
-   ``spare_8_flop``    8       sg13g2_dfrbp_1  109.92    718.20
-   ``spare_8_tiehi``   8       sg13g2_tiehi    108.00    714.42
-   ``spare_8_tielo``   8       sg13g2_tielo    108.00    718.20
-   ``spare_9_nand2``   9       sg13g2_nand2_1  334.08    714.42
-   ``spare_9_nor2``    9       sg13g2_nor2_1   336.00    714.42
-   ``spare_9_inv``     9       sg13g2_inv_1    337.92    714.42
-   ``spare_9_mux2``    9       sg13g2_mux2_1   341.28    714.42
-   ``spare_9_buf``     9       sg13g2_buf_1    339.36    714.42
-   ``spare_9_flop``    9       sg13g2_dfrbp_1  334.08    718.20
-   ``spare_9_tiehi``   9       sg13g2_tiehi    332.16    714.42
-   ``spare_9_tielo``   9       sg13g2_tielo    332.16    718.20
-   ``spare_10_nand2``  10      sg13g2_nand2_1  557.76    714.42
-   ``spare_10_nor2``   10      sg13g2_nor2_1   559.68    714.42
-   ``spare_10_inv``    10      sg13g2_inv_1    561.60    714.42
-   ``spare_10_mux2``   10      sg13g2_mux2_1   564.96    714.42
-   ``spare_10_buf``    10      sg13g2_buf_1    563.04    714.42
-   ``spare_10_flop``   10      sg13g2_dfrbp_1  557.76    718.20
-   ``spare_10_tiehi``  10      sg13g2_tiehi    555.84    714.42
-   ``spare_10_tielo``  10      sg13g2_tielo    555.84    718.20
-   ``spare_11_nand2``  11      sg13g2_nand2_1  781.92    714.42
-   ``spare_11_nor2``   11      sg13g2_nor2_1   783.84    714.42
-   ``spare_11_inv``    11      sg13g2_inv_1    785.76    714.42
-   ``spare_11_mux2``   11      sg13g2_mux2_1   789.12    714.42
-   ``spare_11_buf``    11      sg13g2_buf_1    787.20    714.42
-   ``spare_11_flop``   11      sg13g2_dfrbp_1  781.92    718.20
-   ``spare_11_tiehi``  11      sg13g2_tiehi    780.00    714.42
-   ``spare_11_tielo``  11      sg13g2_tielo    780.00    718.20
-   ``spare_12_nand2``  12      sg13g2_nand2_1  1,006.08  714.42
-   ``spare_12_nor2``   12      sg13g2_nor2_1   1,008.00  714.42
-   ``spare_12_inv``    12      sg13g2_inv_1    1,009.92  714.42
-   ``spare_12_mux2``   12      sg13g2_mux2_1   1,013.28  714.42
-   ``spare_12_buf``    12      sg13g2_buf_1    1,011.36  714.42
-   ``spare_12_flop``   12      sg13g2_dfrbp_1  1,006.08  718.20
-   ``spare_12_tiehi``  12      sg13g2_tiehi    1,004.16  714.42
-   ``spare_12_tielo``  12      sg13g2_tielo    1,004.16  718.20
-   ``spare_13_nand2``  13      sg13g2_nand2_1  1,230.24  714.42
-   ``spare_13_nor2``   13      sg13g2_nor2_1   1,232.16  714.42
-   ``spare_13_inv``    13      sg13g2_inv_1    1,234.08  714.42
-   ``spare_13_mux2``   13      sg13g2_mux2_1   1,237.44  714.42
-   ``spare_13_buf``    13      sg13g2_buf_1    1,235.52  714.42
-   ``spare_13_flop``   13      sg13g2_dfrbp_1  1,230.24  718.20
-   ``spare_13_tiehi``  13      sg13g2_tiehi    1,228.32  714.42
-   ``spare_13_tielo``  13      sg13g2_tielo    1,228.32  718.20
-   ``spare_14_nand2``  14      sg13g2_nand2_1  1,453.92  714.42
-   ``spare_14_nor2``   14      sg13g2_nor2_1   1,455.84  714.42
-   ``spare_14_inv``    14      sg13g2_inv_1    1,457.76  714.42
-   ``spare_14_mux2``   14      sg13g2_mux2_1   1,461.12  714.42
-   ``spare_14_buf``    14      sg13g2_buf_1    1,459.20  714.42
-   ``spare_14_flop``   14      sg13g2_dfrbp_1  1,453.92  718.20
-   ``spare_14_tiehi``  14      sg13g2_tiehi    1,452.00  714.42
-   ``spare_14_tielo``  14      sg13g2_tielo    1,452.00  718.20
-   ``spare_15_nand2``  15      sg13g2_nand2_1  1,678.08  714.42
-   ``spare_15_nor2``   15      sg13g2_nor2_1   1,680.00  714.42
-   ``spare_15_inv``    15      sg13g2_inv_1    1,681.92  714.42
-   ``spare_15_mux2``   15      sg13g2_mux2_1   1,685.28  714.42
-   ``spare_15_buf``    15      sg13g2_buf_1    1,683.36  714.42
-   ``spare_15_flop``   15      sg13g2_dfrbp_1  1,678.08  718.20
-   ``spare_15_tiehi``  15      sg13g2_tiehi    1,676.16  714.42
-   ``spare_15_tielo``  15      sg13g2_tielo    1,676.16  718.20
-   ``spare_16_nand2``  16      sg13g2_nand2_1  109.92    967.68
-   ``spare_16_nor2``   16      sg13g2_nor2_1   111.84    967.68
-   ``spare_16_inv``    16      sg13g2_inv_1    113.76    967.68
-   ``spare_16_mux2``   16      sg13g2_mux2_1   117.12    967.68
-   ``spare_16_buf``    16      sg13g2_buf_1    115.20    967.68
-   ``spare_16_flop``   16      sg13g2_dfrbp_1  109.92    971.46
-   ``spare_16_tiehi``  16      sg13g2_tiehi    108.00    967.68
-   ``spare_16_tielo``  16      sg13g2_tielo    108.00    971.46
-   ``spare_17_nand2``  17      sg13g2_nand2_1  334.08    967.68
-   ``spare_17_nor2``   17      sg13g2_nor2_1   336.00    967.68
-   ``spare_17_inv``    17      sg13g2_inv_1    337.92    967.68
-   ``spare_17_mux2``   17      sg13g2_mux2_1   341.28    967.68
-   ``spare_17_buf``    17      sg13g2_buf_1    339.36    967.68
-   ``spare_17_flop``   17      sg13g2_dfrbp_1  334.08    971.46
-   ``spare_17_tiehi``  17      sg13g2_tiehi    332.16    967.68
-   ``spare_17_tielo``  17      sg13g2_tielo    332.16    971.46
-   ``spare_18_nand2``  18      sg13g2_nand2_1  557.76    967.68
-   ``spare_18_nor2``   18      sg13g2_nor2_1   559.68    967.68
-   ``spare_18_inv``    18      sg13g2_inv_1    561.60    967.68
-   ``spare_18_mux2``   18      sg13g2_mux2_1   564.96    967.68
-   ``spare_18_buf``    18      sg13g2_buf_1    563.04    967.68
-   ``spare_18_flop``   18      sg13g2_dfrbp_1  557.76    971.46
-   ``spare_18_tiehi``  18      sg13g2_tiehi    555.84    967.68
-   ``spare_18_tielo``  18      sg13g2_tielo    555.84    971.46
-   ``spare_19_nand2``  19      sg13g2_nand2_1  781.92    967.68
-   ``spare_19_nor2``   19      sg13g2_nor2_1   783.84    967.68
-   ``spare_19_inv``    19      sg13g2_inv_1    785.76    967.68
-   ``spare_19_mux2``   19      sg13g2_mux2_1   789.12    967.68
-   ``spare_19_buf``    19      sg13g2_buf_1    787.20    967.68
-   ``spare_19_flop``   19      sg13g2_dfrbp_1  781.92    971.46
-   ``spare_19_tiehi``  19      sg13g2_tiehi    780.00    967.68
-   ``spare_19_tielo``  19      sg13g2_tielo    780.00    971.46
-   ``spare_20_nand2``  20      sg13g2_nand2_1  1,006.08  967.68
-   ``spare_20_nor2``   20      sg13g2_nor2_1   1,008.00  967.68
-   ``spare_20_inv``    20      sg13g2_inv_1    1,009.92  967.68
-   ``spare_20_mux2``   20      sg13g2_mux2_1   1,013.28  967.68
-   ``spare_20_buf``    20      sg13g2_buf_1    1,011.36  967.68
-   ``spare_20_flop``   20      sg13g2_dfrbp_1  1,006.08  971.46
-   ``spare_20_tiehi``  20      sg13g2_tiehi    1,004.16  967.68
-   ``spare_20_tielo``  20      sg13g2_tielo    1,004.16  971.46
-   ``spare_21_nand2``  21      sg13g2_nand2_1  1,230.24  967.68
-   ``spare_21_nor2``   21      sg13g2_nor2_1   1,232.16  967.68
-   ``spare_21_inv``    21      sg13g2_inv_1    1,234.08  967.68
-   ``spare_21_mux2``   21      sg13g2_mux2_1   1,237.44  967.68
-   ``spare_21_buf``    21      sg13g2_buf_1    1,235.52  967.68
-   ``spare_21_flop``   21      sg13g2_dfrbp_1  1,230.24  971.46
-   ``spare_21_tiehi``  21      sg13g2_tiehi    1,228.32  967.68
-   ``spare_21_tielo``  21      sg13g2_tielo    1,228.32  971.46
-   ``spare_22_nand2``  22      sg13g2_nand2_1  1,453.92  967.68
-   ``spare_22_nor2``   22      sg13g2_nor2_1   1,455.84  967.68
-   ``spare_22_inv``    22      sg13g2_inv_1    1,457.76  967.68
-   ``spare_22_mux2``   22      sg13g2_mux2_1   1,461.12  967.68
-   ``spare_22_buf``    22      sg13g2_buf_1    1,459.20  967.68
-   ``spare_22_flop``   22      sg13g2_dfrbp_1  1,453.92  971.46
-   ``spare_22_tiehi``  22      sg13g2_tiehi    1,452.00  967.68
-   ``spare_22_tielo``  22      sg13g2_tielo    1,452.00  971.46
-   ``spare_23_nand2``  23      sg13g2_nand2_1  1,678.08  967.68
-   ``spare_23_nor2``   23      sg13g2_nor2_1   1,680.00  967.68
-   ``spare_23_inv``    23      sg13g2_inv_1    1,681.92  967.68
-   ``spare_23_mux2``   23      sg13g2_mux2_1   1,685.28  967.68
-   ``spare_23_buf``    23      sg13g2_buf_1    1,683.36  967.68
-   ``spare_23_flop``   23      sg13g2_dfrbp_1  1,678.08  971.46
-   ``spare_23_tiehi``  23      sg13g2_tiehi    1,676.16  967.68
-   ``spare_23_tielo``  23      sg13g2_tielo    1,676.16  971.46
-   ==================  ======  ==============  ========  ======
+   ==================  ======  ==============  ========  ======  =====
+   instance            island  cell            x (um)    y (um)  state
+   ==================  ======  ==============  ========  ======  =====
+   ``spare_0_nand2``   0       sg13g2_nand2_1  109.92    461.16  free
+   ``spare_0_nor2``    0       sg13g2_nor2_1   111.84    461.16  free
+   ``spare_0_inv``     0       sg13g2_inv_1    113.76    461.16  free
+   ``spare_0_mux2``    0       sg13g2_mux2_1   117.12    461.16  free
+   ``spare_0_buf``     0       sg13g2_buf_1    115.20    461.16  free
+   ``spare_0_flop``    0       sg13g2_dfrbp_1  109.92    464.94  free
+   ``spare_0_tiehi``   0       sg13g2_tiehi    108.00    461.16  free
+   ``spare_0_tielo``   0       sg13g2_tielo    108.00    464.94  free
+   ``spare_1_nand2``   1       sg13g2_nand2_1  334.08    461.16  free
+   ``spare_1_nor2``    1       sg13g2_nor2_1   336.00    461.16  free
+   ``spare_1_inv``     1       sg13g2_inv_1    337.92    461.16  free
+   ``spare_1_mux2``    1       sg13g2_mux2_1   341.28    461.16  free
+   ``spare_1_buf``     1       sg13g2_buf_1    339.36    461.16  free
+   ``spare_1_flop``    1       sg13g2_dfrbp_1  334.08    464.94  free
+   ``spare_1_tiehi``   1       sg13g2_tiehi    332.16    461.16  free
+   ``spare_1_tielo``   1       sg13g2_tielo    332.16    464.94  free
+   ``spare_2_nand2``   2       sg13g2_nand2_1  557.76    461.16  free
+   ``spare_2_nor2``    2       sg13g2_nor2_1   559.68    461.16  free
+   ``spare_2_inv``     2       sg13g2_inv_1    561.60    461.16  free
+   ``spare_2_mux2``    2       sg13g2_mux2_1   564.96    461.16  free
+   ``spare_2_buf``     2       sg13g2_buf_1    563.04    461.16  free
+   ``spare_2_flop``    2       sg13g2_dfrbp_1  557.76    464.94  free
+   ``spare_2_tiehi``   2       sg13g2_tiehi    555.84    461.16  free
+   ``spare_2_tielo``   2       sg13g2_tielo    555.84    464.94  free
+   ``spare_3_nand2``   3       sg13g2_nand2_1  781.92    461.16  free
+   ``spare_3_nor2``    3       sg13g2_nor2_1   783.84    461.16  free
+   ``spare_3_inv``     3       sg13g2_inv_1    785.76    461.16  free
+   ``spare_3_mux2``    3       sg13g2_mux2_1   789.12    461.16  free
+   ``spare_3_buf``     3       sg13g2_buf_1    787.20    461.16  free
+   ``spare_3_flop``    3       sg13g2_dfrbp_1  781.92    464.94  free
+   ``spare_3_tiehi``   3       sg13g2_tiehi    780.00    461.16  free
+   ``spare_3_tielo``   3       sg13g2_tielo    780.00    464.94  free
+   ``spare_4_nand2``   4       sg13g2_nand2_1  1,006.08  461.16  free
+   ``spare_4_nor2``    4       sg13g2_nor2_1   1,008.00  461.16  free
+   ``spare_4_inv``     4       sg13g2_inv_1    1,009.92  461.16  free
+   ``spare_4_mux2``    4       sg13g2_mux2_1   1,013.28  461.16  free
+   ``spare_4_buf``     4       sg13g2_buf_1    1,011.36  461.16  free
+   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,006.08  464.94  free
+   ``spare_4_tiehi``   4       sg13g2_tiehi    1,004.16  461.16  free
+   ``spare_4_tielo``   4       sg13g2_tielo    1,004.16  464.94  free
+   ``spare_5_nand2``   5       sg13g2_nand2_1  1,230.24  461.16  free
+   ``spare_5_nor2``    5       sg13g2_nor2_1   1,232.16  461.16  free
+   ``spare_5_inv``     5       sg13g2_inv_1    1,234.08  461.16  free
+   ``spare_5_mux2``    5       sg13g2_mux2_1   1,237.44  461.16  free
+   ``spare_5_buf``     5       sg13g2_buf_1    1,235.52  461.16  free
+   ``spare_5_flop``    5       sg13g2_dfrbp_1  1,230.24  464.94  free
+   ``spare_5_tiehi``   5       sg13g2_tiehi    1,228.32  461.16  free
+   ``spare_5_tielo``   5       sg13g2_tielo    1,228.32  464.94  free
+   ``spare_6_nand2``   6       sg13g2_nand2_1  1,453.92  461.16  free
+   ``spare_6_nor2``    6       sg13g2_nor2_1   1,455.84  461.16  free
+   ``spare_6_inv``     6       sg13g2_inv_1    1,457.76  461.16  free
+   ``spare_6_mux2``    6       sg13g2_mux2_1   1,461.12  461.16  free
+   ``spare_6_buf``     6       sg13g2_buf_1    1,459.20  461.16  free
+   ``spare_6_flop``    6       sg13g2_dfrbp_1  1,453.92  464.94  free
+   ``spare_6_tiehi``   6       sg13g2_tiehi    1,452.00  461.16  free
+   ``spare_6_tielo``   6       sg13g2_tielo    1,452.00  464.94  free
+   ``spare_7_nand2``   7       sg13g2_nand2_1  1,678.08  461.16  free
+   ``spare_7_nor2``    7       sg13g2_nor2_1   1,680.00  461.16  free
+   ``spare_7_inv``     7       sg13g2_inv_1    1,681.92  461.16  free
+   ``spare_7_mux2``    7       sg13g2_mux2_1   1,685.28  461.16  free
+   ``spare_7_buf``     7       sg13g2_buf_1    1,683.36  461.16  free
+   ``spare_7_flop``    7       sg13g2_dfrbp_1  1,678.08  464.94  free
+   ``spare_7_tiehi``   7       sg13g2_tiehi    1,676.16  461.16  free
+   ``spare_7_tielo``   7       sg13g2_tielo    1,676.16  464.94  free
+   ``spare_8_nand2``   8       sg13g2_nand2_1  109.92    714.42  free
+   ``spare_8_nor2``    8       sg13g2_nor2_1   111.84    714.42  free
+   ``spare_8_inv``     8       sg13g2_inv_1    113.76    714.42  free
+   ``spare_8_mux2``    8       sg13g2_mux2_1   117.12    714.42  free
+   ``spare_8_buf``     8       sg13g2_buf_1    115.20    714.42  free
+   ``spare_8_flop``    8       sg13g2_dfrbp_1  109.92    718.20  free
+   ``spare_8_tiehi``   8       sg13g2_tiehi    108.00    714.42  free
+   ``spare_8_tielo``   8       sg13g2_tielo    108.00    718.20  free
+   ``spare_9_nand2``   9       sg13g2_nand2_1  334.08    714.42  free
+   ``spare_9_nor2``    9       sg13g2_nor2_1   336.00    714.42  free
+   ``spare_9_inv``     9       sg13g2_inv_1    337.92    714.42  free
+   ``spare_9_mux2``    9       sg13g2_mux2_1   341.28    714.42  free
+   ``spare_9_buf``     9       sg13g2_buf_1    339.36    714.42  free
+   ``spare_9_flop``    9       sg13g2_dfrbp_1  334.08    718.20  free
+   ``spare_9_tiehi``   9       sg13g2_tiehi    332.16    714.42  free
+   ``spare_9_tielo``   9       sg13g2_tielo    332.16    718.20  free
+   ``spare_10_nand2``  10      sg13g2_nand2_1  557.76    714.42  free
+   ``spare_10_nor2``   10      sg13g2_nor2_1   559.68    714.42  free
+   ``spare_10_inv``    10      sg13g2_inv_1    561.60    714.42  free
+   ``spare_10_mux2``   10      sg13g2_mux2_1   564.96    714.42  free
+   ``spare_10_buf``    10      sg13g2_buf_1    563.04    714.42  free
+   ``spare_10_flop``   10      sg13g2_dfrbp_1  557.76    718.20  free
+   ``spare_10_tiehi``  10      sg13g2_tiehi    555.84    714.42  free
+   ``spare_10_tielo``  10      sg13g2_tielo    555.84    718.20  free
+   ``spare_11_nand2``  11      sg13g2_nand2_1  781.92    714.42  free
+   ``spare_11_nor2``   11      sg13g2_nor2_1   783.84    714.42  free
+   ``spare_11_inv``    11      sg13g2_inv_1    785.76    714.42  free
+   ``spare_11_mux2``   11      sg13g2_mux2_1   789.12    714.42  free
+   ``spare_11_buf``    11      sg13g2_buf_1    787.20    714.42  free
+   ``spare_11_flop``   11      sg13g2_dfrbp_1  781.92    718.20  free
+   ``spare_11_tiehi``  11      sg13g2_tiehi    780.00    714.42  free
+   ``spare_11_tielo``  11      sg13g2_tielo    780.00    718.20  free
+   ``spare_12_nand2``  12      sg13g2_nand2_1  1,006.08  714.42  free
+   ``spare_12_nor2``   12      sg13g2_nor2_1   1,008.00  714.42  free
+   ``spare_12_inv``    12      sg13g2_inv_1    1,009.92  714.42  free
+   ``spare_12_mux2``   12      sg13g2_mux2_1   1,013.28  714.42  free
+   ``spare_12_buf``    12      sg13g2_buf_1    1,011.36  714.42  free
+   ``spare_12_flop``   12      sg13g2_dfrbp_1  1,006.08  718.20  free
+   ``spare_12_tiehi``  12      sg13g2_tiehi    1,004.16  714.42  free
+   ``spare_12_tielo``  12      sg13g2_tielo    1,004.16  718.20  free
+   ``spare_13_nand2``  13      sg13g2_nand2_1  1,230.24  714.42  free
+   ``spare_13_nor2``   13      sg13g2_nor2_1   1,232.16  714.42  free
+   ``spare_13_inv``    13      sg13g2_inv_1    1,234.08  714.42  free
+   ``spare_13_mux2``   13      sg13g2_mux2_1   1,237.44  714.42  free
+   ``spare_13_buf``    13      sg13g2_buf_1    1,235.52  714.42  free
+   ``spare_13_flop``   13      sg13g2_dfrbp_1  1,230.24  718.20  free
+   ``spare_13_tiehi``  13      sg13g2_tiehi    1,228.32  714.42  free
+   ``spare_13_tielo``  13      sg13g2_tielo    1,228.32  718.20  free
+   ``spare_14_nand2``  14      sg13g2_nand2_1  1,453.92  714.42  free
+   ``spare_14_nor2``   14      sg13g2_nor2_1   1,455.84  714.42  free
+   ``spare_14_inv``    14      sg13g2_inv_1    1,457.76  714.42  free
+   ``spare_14_mux2``   14      sg13g2_mux2_1   1,461.12  714.42  free
+   ``spare_14_buf``    14      sg13g2_buf_1    1,459.20  714.42  free
+   ``spare_14_flop``   14      sg13g2_dfrbp_1  1,453.92  718.20  free
+   ``spare_14_tiehi``  14      sg13g2_tiehi    1,452.00  714.42  free
+   ``spare_14_tielo``  14      sg13g2_tielo    1,452.00  718.20  free
+   ``spare_15_nand2``  15      sg13g2_nand2_1  1,678.08  714.42  free
+   ``spare_15_nor2``   15      sg13g2_nor2_1   1,680.00  714.42  free
+   ``spare_15_inv``    15      sg13g2_inv_1    1,681.92  714.42  free
+   ``spare_15_mux2``   15      sg13g2_mux2_1   1,685.28  714.42  free
+   ``spare_15_buf``    15      sg13g2_buf_1    1,683.36  714.42  free
+   ``spare_15_flop``   15      sg13g2_dfrbp_1  1,678.08  718.20  free
+   ``spare_15_tiehi``  15      sg13g2_tiehi    1,676.16  714.42  free
+   ``spare_15_tielo``  15      sg13g2_tielo    1,676.16  718.20  free
+   ``spare_16_nand2``  16      sg13g2_nand2_1  109.92    967.68  free
+   ``spare_16_nor2``   16      sg13g2_nor2_1   111.84    967.68  free
+   ``spare_16_inv``    16      sg13g2_inv_1    113.76    967.68  free
+   ``spare_16_mux2``   16      sg13g2_mux2_1   117.12    967.68  free
+   ``spare_16_buf``    16      sg13g2_buf_1    115.20    967.68  free
+   ``spare_16_flop``   16      sg13g2_dfrbp_1  109.92    971.46  free
+   ``spare_16_tiehi``  16      sg13g2_tiehi    108.00    967.68  free
+   ``spare_16_tielo``  16      sg13g2_tielo    108.00    971.46  free
+   ``spare_17_nand2``  17      sg13g2_nand2_1  334.08    967.68  free
+   ``spare_17_nor2``   17      sg13g2_nor2_1   336.00    967.68  free
+   ``spare_17_inv``    17      sg13g2_inv_1    337.92    967.68  free
+   ``spare_17_mux2``   17      sg13g2_mux2_1   341.28    967.68  free
+   ``spare_17_buf``    17      sg13g2_buf_1    339.36    967.68  free
+   ``spare_17_flop``   17      sg13g2_dfrbp_1  334.08    971.46  free
+   ``spare_17_tiehi``  17      sg13g2_tiehi    332.16    967.68  free
+   ``spare_17_tielo``  17      sg13g2_tielo    332.16    971.46  free
+   ``spare_18_nand2``  18      sg13g2_nand2_1  557.76    967.68  free
+   ``spare_18_nor2``   18      sg13g2_nor2_1   559.68    967.68  free
+   ``spare_18_inv``    18      sg13g2_inv_1    561.60    967.68  free
+   ``spare_18_mux2``   18      sg13g2_mux2_1   564.96    967.68  free
+   ``spare_18_buf``    18      sg13g2_buf_1    563.04    967.68  free
+   ``spare_18_flop``   18      sg13g2_dfrbp_1  557.76    971.46  free
+   ``spare_18_tiehi``  18      sg13g2_tiehi    555.84    967.68  free
+   ``spare_18_tielo``  18      sg13g2_tielo    555.84    971.46  free
+   ``spare_19_nand2``  19      sg13g2_nand2_1  781.92    967.68  free
+   ``spare_19_nor2``   19      sg13g2_nor2_1   783.84    967.68  free
+   ``spare_19_inv``    19      sg13g2_inv_1    785.76    967.68  free
+   ``spare_19_mux2``   19      sg13g2_mux2_1   789.12    967.68  free
+   ``spare_19_buf``    19      sg13g2_buf_1    787.20    967.68  free
+   ``spare_19_flop``   19      sg13g2_dfrbp_1  781.92    971.46  free
+   ``spare_19_tiehi``  19      sg13g2_tiehi    780.00    967.68  free
+   ``spare_19_tielo``  19      sg13g2_tielo    780.00    971.46  free
+   ``spare_20_nand2``  20      sg13g2_nand2_1  1,006.08  967.68  free
+   ``spare_20_nor2``   20      sg13g2_nor2_1   1,008.00  967.68  free
+   ``spare_20_inv``    20      sg13g2_inv_1    1,009.92  967.68  free
+   ``spare_20_mux2``   20      sg13g2_mux2_1   1,013.28  967.68  free
+   ``spare_20_buf``    20      sg13g2_buf_1    1,011.36  967.68  free
+   ``spare_20_flop``   20      sg13g2_dfrbp_1  1,006.08  971.46  free
+   ``spare_20_tiehi``  20      sg13g2_tiehi    1,004.16  967.68  free
+   ``spare_20_tielo``  20      sg13g2_tielo    1,004.16  971.46  free
+   ``spare_21_nand2``  21      sg13g2_nand2_1  1,230.24  967.68  free
+   ``spare_21_nor2``   21      sg13g2_nor2_1   1,232.16  967.68  free
+   ``spare_21_inv``    21      sg13g2_inv_1    1,234.08  967.68  free
+   ``spare_21_mux2``   21      sg13g2_mux2_1   1,237.44  967.68  free
+   ``spare_21_buf``    21      sg13g2_buf_1    1,235.52  967.68  free
+   ``spare_21_flop``   21      sg13g2_dfrbp_1  1,230.24  971.46  free
+   ``spare_21_tiehi``  21      sg13g2_tiehi    1,228.32  967.68  free
+   ``spare_21_tielo``  21      sg13g2_tielo    1,228.32  971.46  free
+   ``spare_22_nand2``  22      sg13g2_nand2_1  1,453.92  967.68  free
+   ``spare_22_nor2``   22      sg13g2_nor2_1   1,455.84  967.68  free
+   ``spare_22_inv``    22      sg13g2_inv_1    1,457.76  967.68  free
+   ``spare_22_mux2``   22      sg13g2_mux2_1   1,461.12  967.68  free
+   ``spare_22_buf``    22      sg13g2_buf_1    1,459.20  967.68  free
+   ``spare_22_flop``   22      sg13g2_dfrbp_1  1,453.92  971.46  free
+   ``spare_22_tiehi``  22      sg13g2_tiehi    1,452.00  967.68  free
+   ``spare_22_tielo``  22      sg13g2_tielo    1,452.00  971.46  free
+   ``spare_23_nand2``  23      sg13g2_nand2_1  1,678.08  967.68  free
+   ``spare_23_nor2``   23      sg13g2_nor2_1   1,680.00  967.68  free
+   ``spare_23_inv``    23      sg13g2_inv_1    1,681.92  967.68  free
+   ``spare_23_mux2``   23      sg13g2_mux2_1   1,685.28  967.68  free
+   ``spare_23_buf``    23      sg13g2_buf_1    1,683.36  967.68  free
+   ``spare_23_flop``   23      sg13g2_dfrbp_1  1,678.08  971.46  free
+   ``spare_23_tiehi``  23      sg13g2_tiehi    1,676.16  967.68  free
+   ``spare_23_tielo``  23      sg13g2_tielo    1,676.16  971.46  free
+   ==================  ======  ==============  ========  ======  =====
 
-In run R26 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
+In run R30 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of vryheid_mbf
 
-   ==================  ======  ==============  ========  ========
-   instance            island  cell            x (um)    y (um)
-   ==================  ======  ==============  ========  ========
-   ``spare_0_nand2``   0       sg13g2_nand2_1  177.12    1,595.16
-   ``spare_0_nor2``    0       sg13g2_nor2_1   179.04    1,595.16
-   ``spare_0_inv``     0       sg13g2_inv_1    180.96    1,595.16
-   ``spare_0_mux2``    0       sg13g2_mux2_1   184.32    1,595.16
-   ``spare_0_buf``     0       sg13g2_buf_1    182.40    1,595.16
-   ``spare_0_flop``    0       sg13g2_dfrbp_1  177.12    1,598.94
-   ``spare_0_tiehi``   0       sg13g2_tiehi    175.20    1,595.16
-   ``spare_0_tielo``   0       sg13g2_tielo    175.20    1,598.94
-   ``spare_1_nand2``   1       sg13g2_nand2_1  542.88    1,595.16
-   ``spare_1_nor2``    1       sg13g2_nor2_1   544.80    1,595.16
-   ``spare_1_inv``     1       sg13g2_inv_1    546.72    1,595.16
-   ``spare_1_mux2``    1       sg13g2_mux2_1   550.08    1,595.16
-   ``spare_1_buf``     1       sg13g2_buf_1    548.16    1,595.16
-   ``spare_1_flop``    1       sg13g2_dfrbp_1  542.88    1,598.94
-   ``spare_1_tiehi``   1       sg13g2_tiehi    540.96    1,595.16
-   ``spare_1_tielo``   1       sg13g2_tielo    540.96    1,598.94
-   ``spare_2_nand2``   2       sg13g2_nand2_1  909.12    1,595.16
-   ``spare_2_nor2``    2       sg13g2_nor2_1   911.04    1,595.16
-   ``spare_2_inv``     2       sg13g2_inv_1    912.96    1,595.16
-   ``spare_2_mux2``    2       sg13g2_mux2_1   916.32    1,595.16
-   ``spare_2_buf``     2       sg13g2_buf_1    914.40    1,595.16
-   ``spare_2_flop``    2       sg13g2_dfrbp_1  909.12    1,598.94
-   ``spare_2_tiehi``   2       sg13g2_tiehi    907.20    1,595.16
-   ``spare_2_tielo``   2       sg13g2_tielo    907.20    1,598.94
-   ``spare_3_nand2``   3       sg13g2_nand2_1  1,274.88  1,595.16
-   ``spare_3_nor2``    3       sg13g2_nor2_1   1,276.80  1,595.16
-   ``spare_3_inv``     3       sg13g2_inv_1    1,278.72  1,595.16
-   ``spare_3_mux2``    3       sg13g2_mux2_1   1,282.08  1,595.16
-   ``spare_3_buf``     3       sg13g2_buf_1    1,280.16  1,595.16
-   ``spare_3_flop``    3       sg13g2_dfrbp_1  1,274.88  1,598.94
-   ``spare_3_tiehi``   3       sg13g2_tiehi    1,272.96  1,595.16
-   ``spare_3_tielo``   3       sg13g2_tielo    1,272.96  1,598.94
-   ``spare_4_nand2``   4       sg13g2_nand2_1  1,641.12  1,595.16
-   ``spare_4_nor2``    4       sg13g2_nor2_1   1,643.04  1,595.16
-   ``spare_4_inv``     4       sg13g2_inv_1    1,644.96  1,595.16
-   ``spare_4_mux2``    4       sg13g2_mux2_1   1,648.32  1,595.16
-   ``spare_4_buf``     4       sg13g2_buf_1    1,646.40  1,595.16
-   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,641.12  1,598.94
-   ``spare_4_tiehi``   4       sg13g2_tiehi    1,639.20  1,595.16
-   ``spare_4_tielo``   4       sg13g2_tielo    1,639.20  1,598.94
-   ``spare_5_nand2``   5       sg13g2_nand2_1  2,006.88  1,595.16
-   ``spare_5_nor2``    5       sg13g2_nor2_1   2,008.80  1,595.16
-   ``spare_5_inv``     5       sg13g2_inv_1    2,010.72  1,595.16
-   ``spare_5_mux2``    5       sg13g2_mux2_1   2,014.08  1,595.16
-   ``spare_5_buf``     5       sg13g2_buf_1    2,012.16  1,595.16
-   ``spare_5_flop``    5       sg13g2_dfrbp_1  2,006.88  1,598.94
-   ``spare_5_tiehi``   5       sg13g2_tiehi    2,004.96  1,595.16
-   ``spare_5_tielo``   5       sg13g2_tielo    2,004.96  1,598.94
-   ``spare_6_nand2``   6       sg13g2_nand2_1  2,373.12  1,595.16
-   ``spare_6_nor2``    6       sg13g2_nor2_1   2,375.04  1,595.16
-   ``spare_6_inv``     6       sg13g2_inv_1    2,376.96  1,595.16
-   ``spare_6_mux2``    6       sg13g2_mux2_1   2,380.32  1,595.16
-   ``spare_6_buf``     6       sg13g2_buf_1    2,378.40  1,595.16
-   ``spare_6_flop``    6       sg13g2_dfrbp_1  2,373.12  1,598.94
-   ``spare_6_tiehi``   6       sg13g2_tiehi    2,371.20  1,595.16
-   ``spare_6_tielo``   6       sg13g2_tielo    2,371.20  1,598.94
-   ``spare_7_nand2``   7       sg13g2_nand2_1  2,738.88  1,595.16
-   ``spare_7_nor2``    7       sg13g2_nor2_1   2,740.80  1,595.16
-   ``spare_7_inv``     7       sg13g2_inv_1    2,742.72  1,595.16
-   ``spare_7_mux2``    7       sg13g2_mux2_1   2,746.08  1,595.16
-   ``spare_7_buf``     7       sg13g2_buf_1    2,744.16  1,595.16
-   ``spare_7_flop``    7       sg13g2_dfrbp_1  2,738.88  1,598.94
-   ``spare_7_tiehi``   7       sg13g2_tiehi    2,736.96  1,595.16
-   ``spare_7_tielo``   7       sg13g2_tielo    2,736.96  1,598.94
-   ``spare_8_nand2``   8       sg13g2_nand2_1  3,105.12  1,595.16
-   ``spare_8_nor2``    8       sg13g2_nor2_1   3,107.04  1,595.16
-   ``spare_8_inv``     8       sg13g2_inv_1    3,108.96  1,595.16
-   ``spare_8_mux2``    8       sg13g2_mux2_1   3,112.32  1,595.16
-   ``spare_8_buf``     8       sg13g2_buf_1    3,110.40  1,595.16
-   ``spare_8_flop``    8       sg13g2_dfrbp_1  3,105.12  1,598.94
-   ``spare_8_tiehi``   8       sg13g2_tiehi    3,103.20  1,595.16
-   ``spare_8_tielo``   8       sg13g2_tielo    3,103.20  1,598.94
-   ``spare_9_nand2``   9       sg13g2_nand2_1  3,470.88  1,595.16
-   ``spare_9_nor2``    9       sg13g2_nor2_1   3,472.80  1,595.16
-   ``spare_9_inv``     9       sg13g2_inv_1    3,474.72  1,595.16
-   ``spare_9_mux2``    9       sg13g2_mux2_1   3,478.08  1,595.16
-   ``spare_9_buf``     9       sg13g2_buf_1    3,476.16  1,595.16
-   ``spare_9_flop``    9       sg13g2_dfrbp_1  3,470.88  1,598.94
-   ``spare_9_tiehi``   9       sg13g2_tiehi    3,468.96  1,595.16
-   ``spare_9_tielo``   9       sg13g2_tielo    3,468.96  1,598.94
-   ``spare_10_nand2``  10      sg13g2_nand2_1  3,837.12  1,595.16
-   ``spare_10_nor2``   10      sg13g2_nor2_1   3,839.04  1,595.16
-   ``spare_10_inv``    10      sg13g2_inv_1    3,840.96  1,595.16
-   ``spare_10_mux2``   10      sg13g2_mux2_1   3,844.32  1,595.16
-   ``spare_10_buf``    10      sg13g2_buf_1    3,842.40  1,595.16
-   ``spare_10_flop``   10      sg13g2_dfrbp_1  3,837.12  1,598.94
-   ``spare_10_tiehi``  10      sg13g2_tiehi    3,835.20  1,595.16
-   ``spare_10_tielo``  10      sg13g2_tielo    3,835.20  1,598.94
-   ``spare_11_nand2``  11      sg13g2_nand2_1  4,202.88  1,595.16
-   ``spare_11_nor2``   11      sg13g2_nor2_1   4,204.80  1,595.16
-   ``spare_11_inv``    11      sg13g2_inv_1    4,206.72  1,595.16
-   ``spare_11_mux2``   11      sg13g2_mux2_1   4,210.08  1,595.16
-   ``spare_11_buf``    11      sg13g2_buf_1    4,208.16  1,595.16
-   ``spare_11_flop``   11      sg13g2_dfrbp_1  4,202.88  1,598.94
-   ``spare_11_tiehi``  11      sg13g2_tiehi    4,200.96  1,595.16
-   ``spare_11_tielo``  11      sg13g2_tielo    4,200.96  1,598.94
-   ``spare_12_nand2``  12      sg13g2_nand2_1  4,569.12  1,595.16
-   ``spare_12_nor2``   12      sg13g2_nor2_1   4,571.04  1,595.16
-   ``spare_12_inv``    12      sg13g2_inv_1    4,572.96  1,595.16
-   ``spare_12_mux2``   12      sg13g2_mux2_1   4,576.32  1,595.16
-   ``spare_12_buf``    12      sg13g2_buf_1    4,574.40  1,595.16
-   ``spare_12_flop``   12      sg13g2_dfrbp_1  4,569.12  1,598.94
-   ``spare_12_tiehi``  12      sg13g2_tiehi    4,567.20  1,595.16
-   ``spare_12_tielo``  12      sg13g2_tielo    4,567.20  1,598.94
-   ``spare_13_nand2``  13      sg13g2_nand2_1  4,934.88  1,595.16
-   ``spare_13_nor2``   13      sg13g2_nor2_1   4,936.80  1,595.16
-   ``spare_13_inv``    13      sg13g2_inv_1    4,938.72  1,595.16
-   ``spare_13_mux2``   13      sg13g2_mux2_1   4,942.08  1,595.16
-   ``spare_13_buf``    13      sg13g2_buf_1    4,940.16  1,595.16
-   ``spare_13_flop``   13      sg13g2_dfrbp_1  4,934.88  1,598.94
-   ``spare_13_tiehi``  13      sg13g2_tiehi    4,932.96  1,595.16
-   ``spare_13_tielo``  13      sg13g2_tielo    4,932.96  1,598.94
-   ``spare_14_nand2``  14      sg13g2_nand2_1  5,301.12  1,595.16
-   ``spare_14_nor2``   14      sg13g2_nor2_1   5,303.04  1,595.16
-   ``spare_14_inv``    14      sg13g2_inv_1    5,304.96  1,595.16
-   ``spare_14_mux2``   14      sg13g2_mux2_1   5,308.32  1,595.16
-   ``spare_14_buf``    14      sg13g2_buf_1    5,306.40  1,595.16
-   ``spare_14_flop``   14      sg13g2_dfrbp_1  5,301.12  1,598.94
-   ``spare_14_tiehi``  14      sg13g2_tiehi    5,299.20  1,595.16
-   ``spare_14_tielo``  14      sg13g2_tielo    5,299.20  1,598.94
-   ``spare_15_nand2``  15      sg13g2_nand2_1  5,666.88  1,595.16
-   ``spare_15_nor2``   15      sg13g2_nor2_1   5,668.80  1,595.16
-   ``spare_15_inv``    15      sg13g2_inv_1    5,670.72  1,595.16
-   ``spare_15_mux2``   15      sg13g2_mux2_1   5,674.08  1,595.16
-   ``spare_15_buf``    15      sg13g2_buf_1    5,672.16  1,595.16
-   ``spare_15_flop``   15      sg13g2_dfrbp_1  5,666.88  1,598.94
-   ``spare_15_tiehi``  15      sg13g2_tiehi    5,664.96  1,595.16
-   ``spare_15_tielo``  15      sg13g2_tielo    5,664.96  1,598.94
-   ``spare_16_nand2``  16      sg13g2_nand2_1  6,033.12  1,595.16
-   ``spare_16_nor2``   16      sg13g2_nor2_1   6,035.04  1,595.16
-   ``spare_16_inv``    16      sg13g2_inv_1    6,036.96  1,595.16
-   ``spare_16_mux2``   16      sg13g2_mux2_1   6,040.32  1,595.16
-   ``spare_16_buf``    16      sg13g2_buf_1    6,038.40  1,595.16
-   ``spare_16_flop``   16      sg13g2_dfrbp_1  6,033.12  1,598.94
-   ``spare_16_tiehi``  16      sg13g2_tiehi    6,031.20  1,595.16
-   ``spare_16_tielo``  16      sg13g2_tielo    6,031.20  1,598.94
-   ``spare_17_nand2``  17      sg13g2_nand2_1  6,398.88  1,595.16
-   ``spare_17_nor2``   17      sg13g2_nor2_1   6,400.80  1,595.16
-   ``spare_17_inv``    17      sg13g2_inv_1    6,402.72  1,595.16
-   ``spare_17_mux2``   17      sg13g2_mux2_1   6,406.08  1,595.16
-   ``spare_17_buf``    17      sg13g2_buf_1    6,404.16  1,595.16
-   ``spare_17_flop``   17      sg13g2_dfrbp_1  6,398.88  1,598.94
-   ``spare_17_tiehi``  17      sg13g2_tiehi    6,396.96  1,595.16
-   ``spare_17_tielo``  17      sg13g2_tielo    6,396.96  1,598.94
-   ``spare_18_nand2``  18      sg13g2_nand2_1  6,765.12  1,595.16
-   ``spare_18_nor2``   18      sg13g2_nor2_1   6,767.04  1,595.16
-   ``spare_18_inv``    18      sg13g2_inv_1    6,768.96  1,595.16
-   ``spare_18_mux2``   18      sg13g2_mux2_1   6,772.32  1,595.16
-   ``spare_18_buf``    18      sg13g2_buf_1    6,770.40  1,595.16
-   ``spare_18_flop``   18      sg13g2_dfrbp_1  6,765.12  1,598.94
-   ``spare_18_tiehi``  18      sg13g2_tiehi    6,763.20  1,595.16
-   ``spare_18_tielo``  18      sg13g2_tielo    6,763.20  1,598.94
-   ``spare_19_nand2``  19      sg13g2_nand2_1  7,130.88  1,595.16
-   ``spare_19_nor2``   19      sg13g2_nor2_1   7,132.80  1,595.16
-   ``spare_19_inv``    19      sg13g2_inv_1    7,134.72  1,595.16
-   ``spare_19_mux2``   19      sg13g2_mux2_1   7,138.08  1,595.16
-   ``spare_19_buf``    19      sg13g2_buf_1    7,136.16  1,595.16
-   ``spare_19_flop``   19      sg13g2_dfrbp_1  7,130.88  1,598.94
-   ``spare_19_tiehi``  19      sg13g2_tiehi    7,128.96  1,595.16
-   ``spare_19_tielo``  19      sg13g2_tielo    7,128.96  1,598.94
-   ==================  ======  ==============  ========  ========
+   ==================  ======  ==============  ========  ========  =====
+   instance            island  cell            x (um)    y (um)    state
+   ==================  ======  ==============  ========  ========  =====
+   ``spare_0_nand2``   0       sg13g2_nand2_1  177.12    1,595.16  free
+   ``spare_0_nor2``    0       sg13g2_nor2_1   179.04    1,595.16  free
+   ``spare_0_inv``     0       sg13g2_inv_1    180.96    1,595.16  free
+   ``spare_0_mux2``    0       sg13g2_mux2_1   184.32    1,595.16  free
+   ``spare_0_buf``     0       sg13g2_buf_1    182.40    1,595.16  free
+   ``spare_0_flop``    0       sg13g2_dfrbp_1  177.12    1,598.94  free
+   ``spare_0_tiehi``   0       sg13g2_tiehi    175.20    1,595.16  free
+   ``spare_0_tielo``   0       sg13g2_tielo    175.20    1,598.94  free
+   ``spare_1_nand2``   1       sg13g2_nand2_1  542.88    1,595.16  free
+   ``spare_1_nor2``    1       sg13g2_nor2_1   544.80    1,595.16  free
+   ``spare_1_inv``     1       sg13g2_inv_1    546.72    1,595.16  free
+   ``spare_1_mux2``    1       sg13g2_mux2_1   550.08    1,595.16  free
+   ``spare_1_buf``     1       sg13g2_buf_1    548.16    1,595.16  free
+   ``spare_1_flop``    1       sg13g2_dfrbp_1  542.88    1,598.94  free
+   ``spare_1_tiehi``   1       sg13g2_tiehi    540.96    1,595.16  free
+   ``spare_1_tielo``   1       sg13g2_tielo    540.96    1,598.94  free
+   ``spare_2_nand2``   2       sg13g2_nand2_1  909.12    1,595.16  free
+   ``spare_2_nor2``    2       sg13g2_nor2_1   911.04    1,595.16  free
+   ``spare_2_inv``     2       sg13g2_inv_1    912.96    1,595.16  free
+   ``spare_2_mux2``    2       sg13g2_mux2_1   916.32    1,595.16  free
+   ``spare_2_buf``     2       sg13g2_buf_1    914.40    1,595.16  free
+   ``spare_2_flop``    2       sg13g2_dfrbp_1  909.12    1,598.94  free
+   ``spare_2_tiehi``   2       sg13g2_tiehi    907.20    1,595.16  free
+   ``spare_2_tielo``   2       sg13g2_tielo    907.20    1,598.94  free
+   ``spare_3_nand2``   3       sg13g2_nand2_1  1,274.88  1,595.16  free
+   ``spare_3_nor2``    3       sg13g2_nor2_1   1,276.80  1,595.16  free
+   ``spare_3_inv``     3       sg13g2_inv_1    1,278.72  1,595.16  free
+   ``spare_3_mux2``    3       sg13g2_mux2_1   1,282.08  1,595.16  free
+   ``spare_3_buf``     3       sg13g2_buf_1    1,280.16  1,595.16  free
+   ``spare_3_flop``    3       sg13g2_dfrbp_1  1,274.88  1,598.94  free
+   ``spare_3_tiehi``   3       sg13g2_tiehi    1,272.96  1,595.16  free
+   ``spare_3_tielo``   3       sg13g2_tielo    1,272.96  1,598.94  free
+   ``spare_4_nand2``   4       sg13g2_nand2_1  1,641.12  1,595.16  free
+   ``spare_4_nor2``    4       sg13g2_nor2_1   1,643.04  1,595.16  free
+   ``spare_4_inv``     4       sg13g2_inv_1    1,644.96  1,595.16  free
+   ``spare_4_mux2``    4       sg13g2_mux2_1   1,648.32  1,595.16  free
+   ``spare_4_buf``     4       sg13g2_buf_1    1,646.40  1,595.16  free
+   ``spare_4_flop``    4       sg13g2_dfrbp_1  1,641.12  1,598.94  free
+   ``spare_4_tiehi``   4       sg13g2_tiehi    1,639.20  1,595.16  free
+   ``spare_4_tielo``   4       sg13g2_tielo    1,639.20  1,598.94  free
+   ``spare_5_nand2``   5       sg13g2_nand2_1  2,006.88  1,595.16  free
+   ``spare_5_nor2``    5       sg13g2_nor2_1   2,008.80  1,595.16  free
+   ``spare_5_inv``     5       sg13g2_inv_1    2,010.72  1,595.16  free
+   ``spare_5_mux2``    5       sg13g2_mux2_1   2,014.08  1,595.16  free
+   ``spare_5_buf``     5       sg13g2_buf_1    2,012.16  1,595.16  free
+   ``spare_5_flop``    5       sg13g2_dfrbp_1  2,006.88  1,598.94  free
+   ``spare_5_tiehi``   5       sg13g2_tiehi    2,004.96  1,595.16  free
+   ``spare_5_tielo``   5       sg13g2_tielo    2,004.96  1,598.94  free
+   ``spare_6_nand2``   6       sg13g2_nand2_1  2,373.12  1,595.16  used
+   ``spare_6_nor2``    6       sg13g2_nor2_1   2,375.04  1,595.16  used
+   ``spare_6_inv``     6       sg13g2_inv_1    2,376.96  1,595.16  free
+   ``spare_6_mux2``    6       sg13g2_mux2_1   2,380.32  1,595.16  free
+   ``spare_6_buf``     6       sg13g2_buf_1    2,378.40  1,595.16  free
+   ``spare_6_flop``    6       sg13g2_dfrbp_1  2,373.12  1,598.94  free
+   ``spare_6_tiehi``   6       sg13g2_tiehi    2,371.20  1,595.16  free
+   ``spare_6_tielo``   6       sg13g2_tielo    2,371.20  1,598.94  free
+   ``spare_7_nand2``   7       sg13g2_nand2_1  2,738.88  1,595.16  used
+   ``spare_7_nor2``    7       sg13g2_nor2_1   2,740.80  1,595.16  used
+   ``spare_7_inv``     7       sg13g2_inv_1    2,742.72  1,595.16  free
+   ``spare_7_mux2``    7       sg13g2_mux2_1   2,746.08  1,595.16  used
+   ``spare_7_buf``     7       sg13g2_buf_1    2,744.16  1,595.16  free
+   ``spare_7_flop``    7       sg13g2_dfrbp_1  2,738.88  1,598.94  free
+   ``spare_7_tiehi``   7       sg13g2_tiehi    2,736.96  1,595.16  free
+   ``spare_7_tielo``   7       sg13g2_tielo    2,736.96  1,598.94  free
+   ``spare_8_nand2``   8       sg13g2_nand2_1  3,105.12  1,595.16  used
+   ``spare_8_nor2``    8       sg13g2_nor2_1   3,107.04  1,595.16  used
+   ``spare_8_inv``     8       sg13g2_inv_1    3,108.96  1,595.16  free
+   ``spare_8_mux2``    8       sg13g2_mux2_1   3,112.32  1,595.16  used
+   ``spare_8_buf``     8       sg13g2_buf_1    3,110.40  1,595.16  free
+   ``spare_8_flop``    8       sg13g2_dfrbp_1  3,105.12  1,598.94  used
+   ``spare_8_tiehi``   8       sg13g2_tiehi    3,103.20  1,595.16  free
+   ``spare_8_tielo``   8       sg13g2_tielo    3,103.20  1,598.94  free
+   ``spare_9_nand2``   9       sg13g2_nand2_1  3,470.88  1,595.16  used
+   ``spare_9_nor2``    9       sg13g2_nor2_1   3,472.80  1,595.16  free
+   ``spare_9_inv``     9       sg13g2_inv_1    3,474.72  1,595.16  free
+   ``spare_9_mux2``    9       sg13g2_mux2_1   3,478.08  1,595.16  used
+   ``spare_9_buf``     9       sg13g2_buf_1    3,476.16  1,595.16  free
+   ``spare_9_flop``    9       sg13g2_dfrbp_1  3,470.88  1,598.94  free
+   ``spare_9_tiehi``   9       sg13g2_tiehi    3,468.96  1,595.16  free
+   ``spare_9_tielo``   9       sg13g2_tielo    3,468.96  1,598.94  free
+   ``spare_10_nand2``  10      sg13g2_nand2_1  3,837.12  1,595.16  free
+   ``spare_10_nor2``   10      sg13g2_nor2_1   3,839.04  1,595.16  free
+   ``spare_10_inv``    10      sg13g2_inv_1    3,840.96  1,595.16  free
+   ``spare_10_mux2``   10      sg13g2_mux2_1   3,844.32  1,595.16  free
+   ``spare_10_buf``    10      sg13g2_buf_1    3,842.40  1,595.16  free
+   ``spare_10_flop``   10      sg13g2_dfrbp_1  3,837.12  1,598.94  free
+   ``spare_10_tiehi``  10      sg13g2_tiehi    3,835.20  1,595.16  free
+   ``spare_10_tielo``  10      sg13g2_tielo    3,835.20  1,598.94  free
+   ``spare_11_nand2``  11      sg13g2_nand2_1  4,202.88  1,595.16  free
+   ``spare_11_nor2``   11      sg13g2_nor2_1   4,204.80  1,595.16  free
+   ``spare_11_inv``    11      sg13g2_inv_1    4,206.72  1,595.16  free
+   ``spare_11_mux2``   11      sg13g2_mux2_1   4,210.08  1,595.16  free
+   ``spare_11_buf``    11      sg13g2_buf_1    4,208.16  1,595.16  free
+   ``spare_11_flop``   11      sg13g2_dfrbp_1  4,202.88  1,598.94  free
+   ``spare_11_tiehi``  11      sg13g2_tiehi    4,200.96  1,595.16  free
+   ``spare_11_tielo``  11      sg13g2_tielo    4,200.96  1,598.94  free
+   ``spare_12_nand2``  12      sg13g2_nand2_1  4,569.12  1,595.16  free
+   ``spare_12_nor2``   12      sg13g2_nor2_1   4,571.04  1,595.16  free
+   ``spare_12_inv``    12      sg13g2_inv_1    4,572.96  1,595.16  free
+   ``spare_12_mux2``   12      sg13g2_mux2_1   4,576.32  1,595.16  free
+   ``spare_12_buf``    12      sg13g2_buf_1    4,574.40  1,595.16  free
+   ``spare_12_flop``   12      sg13g2_dfrbp_1  4,569.12  1,598.94  free
+   ``spare_12_tiehi``  12      sg13g2_tiehi    4,567.20  1,595.16  free
+   ``spare_12_tielo``  12      sg13g2_tielo    4,567.20  1,598.94  free
+   ``spare_13_nand2``  13      sg13g2_nand2_1  4,934.88  1,595.16  free
+   ``spare_13_nor2``   13      sg13g2_nor2_1   4,936.80  1,595.16  free
+   ``spare_13_inv``    13      sg13g2_inv_1    4,938.72  1,595.16  free
+   ``spare_13_mux2``   13      sg13g2_mux2_1   4,942.08  1,595.16  free
+   ``spare_13_buf``    13      sg13g2_buf_1    4,940.16  1,595.16  free
+   ``spare_13_flop``   13      sg13g2_dfrbp_1  4,934.88  1,598.94  free
+   ``spare_13_tiehi``  13      sg13g2_tiehi    4,932.96  1,595.16  free
+   ``spare_13_tielo``  13      sg13g2_tielo    4,932.96  1,598.94  free
+   ``spare_14_nand2``  14      sg13g2_nand2_1  5,301.12  1,595.16  free
+   ``spare_14_nor2``   14      sg13g2_nor2_1   5,303.04  1,595.16  free
+   ``spare_14_inv``    14      sg13g2_inv_1    5,304.96  1,595.16  free
+   ``spare_14_mux2``   14      sg13g2_mux2_1   5,308.32  1,595.16  free
+   ``spare_14_buf``    14      sg13g2_buf_1    5,306.40  1,595.16  free
+   ``spare_14_flop``   14      sg13g2_dfrbp_1  5,301.12  1,598.94  free
+   ``spare_14_tiehi``  14      sg13g2_tiehi    5,299.20  1,595.16  free
+   ``spare_14_tielo``  14      sg13g2_tielo    5,299.20  1,598.94  free
+   ``spare_15_nand2``  15      sg13g2_nand2_1  5,666.88  1,595.16  free
+   ``spare_15_nor2``   15      sg13g2_nor2_1   5,668.80  1,595.16  free
+   ``spare_15_inv``    15      sg13g2_inv_1    5,670.72  1,595.16  free
+   ``spare_15_mux2``   15      sg13g2_mux2_1   5,674.08  1,595.16  free
+   ``spare_15_buf``    15      sg13g2_buf_1    5,672.16  1,595.16  free
+   ``spare_15_flop``   15      sg13g2_dfrbp_1  5,666.88  1,598.94  free
+   ``spare_15_tiehi``  15      sg13g2_tiehi    5,664.96  1,595.16  free
+   ``spare_15_tielo``  15      sg13g2_tielo    5,664.96  1,598.94  free
+   ``spare_16_nand2``  16      sg13g2_nand2_1  6,033.12  1,595.16  free
+   ``spare_16_nor2``   16      sg13g2_nor2_1   6,035.04  1,595.16  free
+   ``spare_16_inv``    16      sg13g2_inv_1    6,036.96  1,595.16  free
+   ``spare_16_mux2``   16      sg13g2_mux2_1   6,040.32  1,595.16  free
+   ``spare_16_buf``    16      sg13g2_buf_1    6,038.40  1,595.16  free
+   ``spare_16_flop``   16      sg13g2_dfrbp_1  6,033.12  1,598.94  free
+   ``spare_16_tiehi``  16      sg13g2_tiehi    6,031.20  1,595.16  free
+   ``spare_16_tielo``  16      sg13g2_tielo    6,031.20  1,598.94  free
+   ``spare_17_nand2``  17      sg13g2_nand2_1  6,398.88  1,595.16  free
+   ``spare_17_nor2``   17      sg13g2_nor2_1   6,400.80  1,595.16  free
+   ``spare_17_inv``    17      sg13g2_inv_1    6,402.72  1,595.16  free
+   ``spare_17_mux2``   17      sg13g2_mux2_1   6,406.08  1,595.16  free
+   ``spare_17_buf``    17      sg13g2_buf_1    6,404.16  1,595.16  free
+   ``spare_17_flop``   17      sg13g2_dfrbp_1  6,398.88  1,598.94  free
+   ``spare_17_tiehi``  17      sg13g2_tiehi    6,396.96  1,595.16  free
+   ``spare_17_tielo``  17      sg13g2_tielo    6,396.96  1,598.94  free
+   ``spare_18_nand2``  18      sg13g2_nand2_1  6,765.12  1,595.16  free
+   ``spare_18_nor2``   18      sg13g2_nor2_1   6,767.04  1,595.16  free
+   ``spare_18_inv``    18      sg13g2_inv_1    6,768.96  1,595.16  free
+   ``spare_18_mux2``   18      sg13g2_mux2_1   6,772.32  1,595.16  free
+   ``spare_18_buf``    18      sg13g2_buf_1    6,770.40  1,595.16  free
+   ``spare_18_flop``   18      sg13g2_dfrbp_1  6,765.12  1,598.94  free
+   ``spare_18_tiehi``  18      sg13g2_tiehi    6,763.20  1,595.16  free
+   ``spare_18_tielo``  18      sg13g2_tielo    6,763.20  1,598.94  free
+   ``spare_19_nand2``  19      sg13g2_nand2_1  7,130.88  1,595.16  free
+   ``spare_19_nor2``   19      sg13g2_nor2_1   7,132.80  1,595.16  free
+   ``spare_19_inv``    19      sg13g2_inv_1    7,134.72  1,595.16  free
+   ``spare_19_mux2``   19      sg13g2_mux2_1   7,138.08  1,595.16  free
+   ``spare_19_buf``    19      sg13g2_buf_1    7,136.16  1,595.16  free
+   ``spare_19_flop``   19      sg13g2_dfrbp_1  7,130.88  1,598.94  free
+   ``spare_19_tiehi``  19      sg13g2_tiehi    7,128.96  1,595.16  free
+   ``spare_19_tielo``  19      sg13g2_tielo    7,128.96  1,598.94  free
+   ==================  ======  ==============  ========  ========  =====
+
+The fix uses 11 of these cells. The table below gives the gates left free in each island that it uses.
+
+.. table:: Spares left in the islands that the fix uses (vryheid_mbf)
+
+   ======  =======================  ====================
+   island  used                     left
+   ======  =======================  ====================
+   6       nand2, nor2              inv, mux2, buf, flop
+   7       nand2, nor2, mux2        inv, buf, flop
+   8       nand2, nor2, mux2, flop  inv, buf
+   9       nand2, mux2              nor2, inv, buf, flop
+   ======  =======================  ====================
 .. end generated spare tables

@@ -100,9 +100,9 @@ synchronizers (section 9).
 
 The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
 0. In ``shift`` both are 1, every flip-flop but the ``GROUP_DONE`` flag
-(section 14) is on a scan chain, and both clocks shift at 25 MHz. Each chain holds the flip-flops of one clock domain.
-``scan_mode`` bypasses the reset synchronizers and holds the pulser outputs
-at 00.
+(section 14) is on a scan chain, and both clocks shift at 25 MHz. Each chain
+holds the flip-flops of one clock domain. ``scan_mode`` bypasses the reset
+synchronizers and holds the pulser outputs at 00.
 
 3.3 Resets
 ----------
@@ -768,3 +768,35 @@ changes no other signal. It is made as a metal-only engineering change on
 the release 1.1 layout. The frozen RTL stays as it is, so that the release
 database can still be rebuilt, and the RTL change is kept as a patch in
 ``eco/`` that is applied to a copy of the frozen RTL.
+
+14. Test
+========
+
+Every flip-flop of both levels that holds design state is on one of the
+die's scan chains, with one exception. The unused spare flip-flops are on no
+chain either (integration notes, section 17). The ``GROUP_DONE`` flag of section 4.6 was added after release
+1.1 as a metal-only change and is held by a spare ``sg13g2_dfrbp_1``, which
+has no scan input. That flip-flop is on no chain, so it can be neither
+loaded nor read by scan. Its reset pin stays tied high, and ``rst_n``
+clears it through its D input like the other sticky flags.
+
+The change uses 11 spare cells with 37 signal pins, which give at most 74
+stuck-at faults. The bound below counts all of them as undetected by scan,
+although the read path into the scanned read data register is partly
+observable.
+
+.. table:: Stuck-at faults of the change
+
+   ===============================  ==========  ===========
+   scope                            faults      share
+   ===============================  ==========  ===========
+   the change (11 cells)            74          \-
+   top level without the tiles      73,556      0.101%
+   die, four tiles included         521,252     0.014%
+   ===============================  ==========  ===========
+
+The counts are two faults on every signal pin of the routed netlists, tie,
+fill and antenna cells and the unused spares left out. They were read from
+the ECO of run R29 and the tile of run R28. No test pattern generator was
+run, so the effect is a bound and not a measured coverage.
+

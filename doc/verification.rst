@@ -18,6 +18,16 @@ for exactly four cycles, and an assertion holds ``tx_fire`` and every active
 pulser code to the same edges. The tile is tested where it stands, in all
 four copies. It is the bench of the top's sign-off configuration.
 
+The ``GROUP_DONE`` change of section 4.6 of the specification came after
+RTL freeze, so the files in ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases`` stay those of release 1.1 and run the seven runs below
+that ``groupdone`` against the frozen RTL. The changed RTL, model, case
+generator and bench are ``eco/group_done.patch``, which ``make eco-source``
+applies to a copy in ``build/eco/src`` before it writes that copy's cases.
+The changed top's sign-off configuration (``signoff/vryheid_mbf_eco.toml``)
+runs all eight runs there, and its mutants and coverage are the top's
+figures from then on.
+
 The runs are listed below.
 
 .. table:: Block testbench runs
@@ -340,7 +350,13 @@ below.
 The bank schedule of section 5.1 of the specification is not checked at the
 macro pins. Sign-off's design check rejects a testbench that binds a monitor
 into the design or reaches inside it, and the tile's ports do not show the
-bank enables, so these mutants stay as survivors.
+bank enables, so these mutants stay as survivors. A monitor bound to the
+four bank macros, with the slot and firing rules of section 5.1, was
+written and caught every mutant of the four draws and each survivor above
+planted by hand, but it fails the design check and is not part of the
+bench. A simulation model of the bank macro of the project's own, named
+under ``[[macro]]``, that reports its accesses to the bench would serve. It
+is not written.
 
 The mutants below were also planted by hand in a copy of the RTL and run
 through all six runs.

@@ -20,72 +20,90 @@ profile SRAMs at its centre, and the TopMetal2 supply straps. It is made by
 
 ## Status
 
-Release 1.1 is signed off. The release run R27 built commit 2b202ef (tag
-`v1.1`) from a fresh clone with an empty build folder and an empty HOME by
-`make signoff` on 8 threads, in 4 h 12 min, and all eleven parts passed:
-both levels at SIGNOFF PASS, flat timing within every slack, budget and
-model tolerance, every own check, the simulations, the power groups and the
-hand-off set. On R27's build `signoff run --release` gave SIGNOFF PASS at
-both levels (section Releases). The record is `runs/r27_release_1_1.rst`.
+Release 1.1 is signed off, and the change request after it, the flag
+`STATUS[10] GROUP_DONE` (specification, section 4.6), is made as a
+metal-only engineering change on a base layout that a clean build now
+reaches again. Release 1.2 is not yet made: it needs one `make signoff` from
+a fresh clone that builds the base and the change and passes every part.
 
-`signoff/pending` is empty. Its last row, the TopMetal2 straps fed only at
-their ends, closed when the probe `make strap-end-probe` on R26's top gave
-1.383% on VDD and 1.264% on VSS against the top's 1.5% share (integration
-notes, section 11).
+What changed after release 1.1, with its records in
+`runs/r28_r30_group_done.rst`:
 
-Closed in release 1.1 (records: `runs/r20_r23_release_1_1.rst`,
-`runs/r24_r26_release_1_1.rst`, `runs/r27_release_1_1.rst`):
+- **A repeatable base.** Two builds of one commit at 8 threads differed
+  first in the tile's clock tree stage, where `optimize_mirroring` visits
+  nets in an order set by their heap addresses (8,068 and 8,067 cells
+  turned). Mirroring is now decided in a fresh one-thread session, and the
+  GDS streams carry no time stamps. Two clean builds of commit e42ca44 side
+  by side (R28) gave the same GDS checksums at both levels. The base is
+  repeatable but is not release 1.1's layout, because the mirroring differs
+  from R27's.
+- **The change as a patch.** The RTL and the tests of release 1.1 stay as
+  they are in `rtl/`, `tb/`, `model/` and `tests/`, so that `make` rebuilds
+  the base. `eco/group_done.patch` holds the changed RTL, reference model,
+  case generator and top testbench, and `make eco-source` applies it to a
+  copy in `build/eco/src`. The changed top's bench passes all eight runs,
+  with the new run `groupdone`.
+- **The ECO stage.** `eco/group_done.tcl` wires the flag from 11 spare
+  cells in the islands 6 to 9 of the routed top, reroutes the 17 touched
+  nets and adds 11 new ones on Metal2 to TopMetal1, and adds, removes,
+  resizes and moves no cell (R30). Wired twice, on the two builds of R28, it
+  gave the same GDS. The changed top has its own sign-off configuration,
+  `signoff/vryheid_mbf_eco.toml`, with the locked limits and a `[frozen]`
+  table against the base.
 
-- **Station commands within budget.** The tile holds its port buffers at
-  their pins, and flat timing of R26 puts the station commands (`seq_*`,
-  `dly_*`) at 0.349, 0.385, 0.469 and 0.393 ns of their 0.6 ns budget (tiles
-  0 to 3), against 0.634 to 0.665 ns in R17. Every other port group lies
-  within its budget too, and every tile model group within its tolerance,
-  in both modes at both corners.
-- **Clock trees.** The tile's stray registers get their own leaves and slow
-  leaves become `sg13g2_buf_8` (spread within a tile 0.171 ns). The top's
-  register tree is a binary spine with matched taps, and the south pair
-  hangs on a double-width branch down the channel. A routed-top ECO stage
-  evens out the strip's earliest leaves and the south pair on the routed
-  wires. `make check-clock-tree` passes every row at both corners with at
-  least 0.05 ns to its limit; sign-off's port skew is 0.369 ns
-  against 0.5 ns.
-- **Top hold.** The ECO stage also puts a hold cell before each endpoint
-  short of 0.03 ns on the routed wires. Top hold is +0.042 ns at the fast
-  corner in both modes (R23: -0.0014 ns).
-- **Tile utilization.** The floorplan counts the spare islands and the SRAM
-  hold margin and sizes the core for 51.7%: 51.72% routed (R23: 52.08%),
-  on a 1,800 x 1,436.40 um outline.
-- **Spare cells.** 24 islands in the tile and 20 in the top, listed in the
-  integration notes, section 17, from R26's routed databases.
-- **Hand-off constraints** come with copies that need no file of the
-  sign-off tool, read back in OpenSTA against sign-off's slack.
-- **Stricter antenna deck (probe).** On the tile of R26 and on the flat GDS
-  of R26's top it finds no gate over its ratio (three gates at 214.2 to
-  217.0 against 200 on the R15 tile).
+The figures of R30 (figure run: the ECO on R28's base at commit ac038f2)
+are below.
 
-The figures below come from runs on one machine. A clean build of commit
-4df96e2 on a second machine, with the same scripts and thread count, moved
-these figures against R15 and R17:
-
-| figure | R15 or R17 | clean build of 4df96e2 |
+| figure | R27 (release 1.1) | R30 (changed top on R28's base) |
 |---|---|---|
-| tile setup, slow / hold, fast | +1.301 / +0.017 ns | +1.296 / +0.014 ns |
-| top setup, slow / hold, fast | +1.517 / +0.038 ns | +1.555 / +0.043 ns |
-| flat func slow setup / hold; fast hold | +1.321 / +0.236 / +0.023 ns | +1.314 / +0.226 / +0.020 ns |
-| station commands, worst tile | 0.665 ns | 0.696 ns |
-| top's own clock spread, slow | 0.568 ns | 0.614 ns |
-| north strip spread, slow | 0.345 ns | 0.390 ns |
+| tile placed cells; setup slow / hold fast | 19,853; +1.302 / +0.070 ns | 19,854; +1.309 / +0.077 ns (R28) |
+| top placed cells | 14,803 | 14,810, with 11 spares in use |
+| flat func slow setup / hold; fast hold | +1.320 / +0.149 / +0.043 ns | +1.327 / +0.145 / +0.041 ns |
+| flat shift slow setup | +16.656 ns | +16.386 ns |
+| station commands, tiles 0 to 3 (0.6 ns) | 0.348 / 0.393 / 0.472 / 0.394 ns | 0.367 / 0.373 / 0.478 / 0.446 ns |
+| top's own spread; north strip; south pair, slow | 0.546; 0.281; 0.093 ns | 0.532; 0.290; 0.079 ns |
+| IR drop, tile and top added, VDD / VSS | 0.137% / 0.242% | 0.138% / 0.250% |
+| new paths of the change, setup slow / hold fast | \- | +1.889 / +0.404 ns (flow's extraction) |
+| `frozen` | \- | PASS: 0 cells added, removed, resized or moved; 43 nets rerouted |
+| `equiv`, `rtl` | PASS | PASS, against the changed RTL and its synthesis |
 
-Against that spread, R27 leaves 0.128 ns to the station-command budget,
-0.069 ns to the strip spread limit and 0.054 ns to the top's own spread
-limit. On this one machine, R26 and R27 built the same scripts at 8 threads
-and differ by 3 tile cells, 15 top cells and at most 0.008 ns in each
-timing and clock-tree figure above (record of R27, section 2).
+| stream | SHA-256 |
+|---|---|
+| `mbf_tile`, base and final (R28, both builds) | `3eff2345907638ba7016962b180e1bd08de69ec4004db9c1109308472e7c7b0d` |
+| top with tiles, base (R28, both builds) | `3ae4acc0976344a43ac9710fce4f01a378193568c171f1ed34429bc24f3b5960` |
+| top alone, base (R28, both builds) | `e12083b879ad5677c8c5f8215de893df8494280bfeb989dee82dd75230e86cd9` |
+| top with tiles, final (R30, wired on both builds) | `cc14e55bf3f7fe3bf679a3238f0ce85db96e9ea4fad0d09048ea830108e3b1b7` |
+| top alone, final (R30, wired on both builds) | `667a2a8c0546f955000c1eb7076a1b4b2b8ddf2cbfca68528bdc250ff8197605` |
 
-The RTL is frozen at commit 8d0db63. The table below gives each target
-against the measured result, with its run (see `runs/runs.rst`). Every
-figure of R27 comes from commit 2b202ef.
+The changed top's full sign-off run (R30, `make eco-signoff`) passed every
+check that had finished when this was written, `frozen`, `equiv`, `rtl`,
+`bench`, `mutants`, `coverage`, `slack`, `clocks`, `electrical`, `ir` and
+`lvs` among them. Its `drc` check was still running.
+
+Open:
+
+- Release 1.2: one `make signoff` from a fresh clone with an empty build
+  folder and HOME, and `signoff run --release` at both levels on it.
+- The bank schedule of the tile is not checked at the SRAM pins, because
+  sign-off's design check rejects a bench that reaches inside the design.
+  The tile's control survivors that add unseen SRAM reads stay listed, with
+  their reasons, in `doc/verification.rst`, section 3.2.
+- The `GROUP_DONE` flip-flop is on no scan chain. Its untested stuck-at
+  faults are bounded at 74, 0.10% of the top level's (specification,
+  section 14); no pattern generator was run.
+
+![Changed top with the used spares marked](doc/images/vryheid_mbf_eco.png)
+
+The picture shows the changed top of R30, with the four islands whose
+spares the change uses ringed in red and its new nets in purple. It is
+drawn by `eco/picture.py` (`make eco-image`) and reduced with ImageMagick;
+`doc/images/vryheid_mbf_eco_spares.png` is the close view of the same
+islands.
+
+The RTL is frozen at commit 8d0db63, and the one RTL change since then is
+the `GROUP_DONE` patch. The table below gives each target of release 1.1
+against its measured result (see `runs/runs.rst`). Every figure of R27
+comes from commit 2b202ef.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -124,28 +142,32 @@ and the kit's Liberty views of the SRAMs at each corner. Flat timing reads
 both levels' netlists and parasitics together. The top's own timing reads
 the tile's Liberty models, which are models of the tile's layout.
 
+
 ## Releases
 
-Release 1.1 is commit 2b202ef, tagged `v1.1`. Its layout is that of run
-R27: `make signoff NUM_THREADS=8` on that very commit from a fresh clone
-with an empty build folder and an empty HOME, 15,142 s (4 h 12 min) on one
-machine of 15 cores, all eleven parts passing. On R27's build, at commit
-2b202ef with the figures that R27 recorded, `signoff run --release` gave
-`SIGNOFF PASS mbf_tile: 29 passed` and `SIGNOFF PASS vryheid_mbf: 30 passed`. The run's record is
-`runs/r27_release_1_1.rst`; the later commit that holds it changes records,
-documents, `runs/signoff.csv`, `signoff/pending` and adds the strap-end
-probe, and no build step.
+Releases are named by their commit. The repository carries no tags.
+
+Release 1.1 is commit 2b202ef. Its layout is that of run R27: `make signoff
+NUM_THREADS=8` on that very commit from a fresh clone with an empty build
+folder and an empty HOME, 15,142 s (4 h 12 min) on one machine of 15 cores,
+all eleven parts passing. On R27's build, at commit 2b202ef with the figures
+that R27 recorded, `signoff run --release` gave `SIGNOFF PASS mbf_tile: 29
+passed` and `SIGNOFF PASS vryheid_mbf: 30 passed`. The run's record is
+`runs/r27_release_1_1.rst`. The stricter antenna deck found no gate over its
+ratio in R27's flat GDS. Release 1.1 stays buildable at its commit, whose
+`make signoff` gives R27's layout up to the run-to-run difference that
+R28 traced.
 
 An earlier build of the same scripts, R26 on commit aeb0f60, passed nine of
 the eleven parts: top sign-off failed on two stale pending rows and the
 hand-off read-back on warnings for unconnected spare outputs, both fixed in
 2b202ef (record `runs/r24_r26_release_1_1.rst`).
 
-Release 1.0 is commit b5d5f0b, tagged `v1.0`. It was built once from a
-fresh clone with an empty build folder by `make signoff` on 8 threads
-in 2 h 2 min (run R15), and `signoff run --release` was then run at both
-levels (R16). It is recorded as not signed off: flat timing put the station commands over their budget. The
-run's record is `runs/r15_release.rst`.
+Release 1.0 is commit b5d5f0b. It was built once from a fresh clone with an
+empty build folder by `make signoff` on 8 threads in 2 h 2 min (run R15),
+and `signoff run --release` was then run at both levels (R16). It is
+recorded as not signed off: flat timing put the station commands over their
+budget. The run's record is `runs/r15_release.rst`.
 
 ## Tools
 
@@ -153,24 +175,27 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, ImageMagick for the reduced
-pictures, Python 3 and GNU make, with the IHP SG13G2 kit and its SRAMs in
+pictures, Python 3, GNU make and GNU patch, with the IHP SG13G2 kit and its SRAMs in
 `$PDK_ROOT`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | lock, testbench, mutants and coverage at both levels (the CI test command) |
+| `make test` | lock and testbench at both levels, mutants and coverage of the tile and of the changed top (the CI test command) |
 | `make ci` | `make test`, the four-state simulation, both levels through placement, the early sign-off runs and the floorplan checks of both levels |
 | `make mbf_tile-place`, `make vryheid_mbf-place` | one level through placement, stage by stage |
 | `make mbf_tile-views` | the tile's LEF abstract and Liberty models, one corner per session, from the tile's sign-off parasitics |
 | `make signoff` | every part below in turn, each even after a failure, ending with a summary in `build/signoff_summary.txt` |
+| `make eco-source` | the frozen RTL and tests with `eco/group_done.patch` applied, in `build/eco/src`, with their cases written again |
+| `make eco-layout`, `make eco-gds`, `make eco-image` | the `GROUP_DONE` change wired on the routed top from its spares, its streams and its picture, in `build/eco` |
+| `make eco-signoff` | sign-off of the changed top (`signoff/vryheid_mbf_eco.toml`), with the synthesis of the changed RTL for its equivalence proof |
 | `make flat-timing` | flat timing of both levels in both modes at both corners, the tile port groups, and the tile models against flat timing |
 | `make own-checks` | tile utilization, channel widths, clock insertion and spread, and the summed IR drop |
 | `make power-groups` | flat power by group of cells at the slow and typical corners |
 | `make handoff` | the hand-off set of both levels in `build/handoff`, with constraint copies that need no sign-off file, read back by OpenROAD, KLayout and OpenSTA |
 | `make strap-end-probe` | probe, not sign-off: sign-off's `power` and `ir` checks on the routed top with its TopMetal2 straps fed only at their ends, in `build/probe_ir` |
-| `make spare-table RUN=Rnn` | the spare cell tables of the integration notes, from the routed databases of run `Rnn` |
+| `make spare-table RUN=Rnn` | the spare cell tables of the integration notes, from the routed tile and the changed top of run `Rnn` |
 | `make cases` | the test cases from the reference model |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the
@@ -187,4 +212,5 @@ content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings, the Tcl stages of both levels, flat and model timing, the own checks (`flow/checks`) and the hand-off checks (`flow/handoff`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | the `GROUP_DONE` change: its patch, layout script, design file, make stages and picture script |
 | `runs/` | run table, records and report excerpts |

@@ -797,6 +797,6 @@ observable.
 
 The counts are two faults on every signal pin of the routed netlists, tie,
 fill and antenna cells and the unused spares left out. They were read from
-the changed top of run R30 and the tile of run R28. No test pattern generator was
-run, so the effect is a bound and not a measured coverage.
+the changed top of run R30 and the tile of run R28. No test pattern
+generator was run, so the effect is a bound and not a measured coverage.
 

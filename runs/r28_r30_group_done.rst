@@ -162,12 +162,13 @@ scripts could read the extraction while the full run went on:
    PASS  rtl          6 of 6 items passed, 118 s
    PASS  power        4 of 4 items passed, 126 s
    PASS  ir           2 of 2 items passed, 228 s
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=43
 
 ``equiv`` proved the changed netlist against the synthesis of the changed
-RTL (``build/eco/synth.v``) and ``rtl`` against the changed RTL itself. The
-43 rerouted nets are the 17 touched ones, the 11 new ones and 15
-neighbours that detailed routing moved. ``frozen`` lists the layers that
+RTL (``build/eco/synth.v``) and ``rtl`` against the changed RTL itself.
+``frozen`` gave ``cells_added=0 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=37``: the 17 touched nets, the 11 new ones and
+9 neighbours that detailed routing moved (R29 had 43, with 15 neighbours).
+``frozen`` lists the layers that
 must stay, TopVia2 and TopMetal2. Listing Metal1 to TopMetal1 there, the
 layers that the change may use, failed every one of them on the change's
 own wires, because sign-off reads that list as the held layers.
@@ -200,9 +201,32 @@ that release 1.1 kept. Excerpts are in ``runs/excerpts/r30_*``.
 6. Full sign-off of the changed top
 ===================================
 
-``make eco-signoff`` on the same build ran every check of
-``signoff/vryheid_mbf_eco.toml``. Every check that had finished when this
-record was written passed, among them ``bench`` (8 runs), ``mutants``,
-``coverage``, ``gatesim``, ``crossings``, ``slack``, ``clocks``,
-``electrical``, ``equiv``, ``rtl``, ``frozen``, ``antenna``, ``ir`` and
-``lvs``. The ``drc`` check was still running.
+``make eco-signoff`` on the same build, at commit ac038f2 with 8 threads,
+ran every check of ``signoff/vryheid_mbf_eco.toml``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 8129 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS vryheid_mbf_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+.. table:: Sign-off figures of the changed top (R30) and of release 1.1 (R27)
+
+   ======================================  ===============  ===============
+   figure                                  R27              R30
+   ======================================  ===============  ===============
+   setup, slow / hold, fast                +1.463 / +0.043  +1.499 / +0.041
+   placed cells                            14,803           14,810
+   port skew, clk (0.5 ns)                 0.368 ns         0.357 ns
+   power, typical                          107.27 mW        107.29 mW
+   IR drop, worst rail (1.5%)              0.179%           0.187%
+   mutants, all / control                  93.3% / 90%      93.3% / 90%
+   coverage, lines / branches              99.4% / 96.7%    99.4% / 96.7%
+   ======================================  ===============  ===============
+
+The top's mutants and coverage are now those of the changed RTL. ``lock``
+is not applicable in a clone outside the project's folder. The run was not
+made with ``--release``, which needs the figures recorded from a release
+build, and it is not release 1.2: that needs one ``make signoff`` from a
+fresh clone.

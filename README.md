@@ -64,7 +64,8 @@ are below.
 | top's own spread; north strip; south pair, slow | 0.546; 0.281; 0.093 ns | 0.532; 0.290; 0.079 ns |
 | IR drop, tile and top added, VDD / VSS | 0.137% / 0.242% | 0.138% / 0.250% |
 | new paths of the change, setup slow / hold fast | \- | +1.889 / +0.404 ns (flow's extraction) |
-| `frozen` | \- | PASS: 0 cells added, removed, resized or moved; 43 nets rerouted |
+| `frozen` | \- | PASS: 0 cells added, removed, resized or moved; 37 nets rerouted |
+| top setup slow / hold fast (sign-off); port skew | +1.463 / +0.043 ns; 0.368 ns | +1.499 / +0.041 ns; 0.357 ns |
 | `equiv`, `rtl` | PASS | PASS, against the changed RTL and its synthesis |
 
 | stream | SHA-256 |
@@ -75,10 +76,11 @@ are below.
 | top with tiles, final (R30, wired on both builds) | `cc14e55bf3f7fe3bf679a3238f0ce85db96e9ea4fad0d09048ea830108e3b1b7` |
 | top alone, final (R30, wired on both builds) | `667a2a8c0546f955000c1eb7076a1b4b2b8ddf2cbfca68528bdc250ff8197605` |
 
-The changed top's full sign-off run (R30, `make eco-signoff`) passed every
-check that had finished when this was written, `frozen`, `equiv`, `rtl`,
-`bench`, `mutants`, `coverage`, `slack`, `clocks`, `electrical`, `ir` and
-`lvs` among them. Its `drc` check was still running.
+The changed top's full sign-off run (R30, `make eco-signoff` on R28's
+build at commit ac038f2) gave `SIGNOFF PASS vryheid_mbf_eco: 30 passed`,
+with `frozen`, `equiv` and `rtl` among them. Flat timing put every port
+group within its budget, and the own checks, both simulations and the
+stricter antenna deck passed on the changed top.
 
 Open:
 

@@ -230,3 +230,8 @@ is not applicable in a clone outside the project's folder. The run was not
 made with ``--release``, which needs the figures recorded from a release
 build, and it is not release 1.2: that needs one ``make signoff`` from a
 fresh clone.
+
+``make part-handoff`` then wrote the hand-off set from the changed top
+(top GDS with and without the tiles, flat GDS check, netlist, parasitics
+and constraint copies) and read every view back (``handoff: every view
+read back``).

@@ -80,7 +80,7 @@ The changed top's full sign-off run (R30, `make eco-signoff` on R28's
 build at commit ac038f2) gave `SIGNOFF PASS vryheid_mbf_eco: 30 passed`,
 with `frozen`, `equiv` and `rtl` among them. Flat timing put every port
 group within its budget, and the own checks, both simulations and the
-stricter antenna deck passed on the changed top.
+stricter antenna deck passed on the changed top, and `make part-handoff` wrote the hand-off set from it and read every view back.
 
 Open:
 

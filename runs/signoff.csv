@@ -29,3 +29,20 @@ vryheid_mbf,setup_slack_ns,1.46298
 vryheid_mbf,synth_cells,8235
 vryheid_mbf,timed_endpoints,7957
 vryheid_mbf,wire_length_um,1.50433e+06
+vryheid_mbf_eco,bench_decode_latency_cycles,13
+vryheid_mbf_eco,bench_passthrough_cycles_max,4
+vryheid_mbf_eco,bench_passthrough_cycles_min,4
+vryheid_mbf_eco,bench_word_interval_cycles,4
+vryheid_mbf_eco,cell_area_um2,236500
+vryheid_mbf_eco,core_area_um2,1.27834e+07
+vryheid_mbf_eco,die_area_um2,1.27834e+07
+vryheid_mbf_eco,excepted_endpoints,1280
+vryheid_mbf_eco,exceptions,16
+vryheid_mbf_eco,hold_slack_ns,0.041293
+vryheid_mbf_eco,max_delays_ns,69.708
+vryheid_mbf_eco,period_ns,9.708
+vryheid_mbf_eco,power_mw,107.294
+vryheid_mbf_eco,setup_slack_ns,1.49881
+vryheid_mbf_eco,synth_cells,8261
+vryheid_mbf_eco,timed_endpoints,7959
+vryheid_mbf_eco,wire_length_um,1.50856e+06

@@ -97,6 +97,9 @@ at which the opening reset acts.
    ``sum_data``            the expected sum in every cycle in which it is valid
    ======================  ==============================================================
 
+The testbench also checks the pins of every bank macro against the bank
+schedule, through the project's own bank model (section 3.2).
+
 While the tile is in reset, ``tx_code`` may also be 00, because the
 specification gives the tile's code register no reset value. Fields that
 carry no command (``seq_*`` while ``seq_sample`` is 0, ``dly_code`` while
@@ -257,106 +260,138 @@ limit of the testbench rather than a missed test.
    a change seen only while ``scan_mode`` is 1     covered by the scan shift simulation only
    ==============================================  ===============================================
 
-The tile testbench catches the first three kinds at the tile's own ports
-(section 3.2).
+The tile testbench catches the first three kinds at the tile's own ports,
+and the extra SRAM reads and the partner read at every sample at the bank
+pins (section 3.2).
 
 3.2 Tile
 --------
 
-With the tile testbench, the tile's draw of sign-off (``signoff run
-signoff/mbf_tile.toml --only mutants,coverage``) caught 30 of 30 mutants over
-all modules (at least 26 required) and 16 of 20 in control logic (at least 14
-required). One control mutant, ``bank_enable_q`` stuck at 1 in element 0
-(``mbf_element.sv`` line 104), changes only the pins of an idle bank. Sign-off
-set it aside by rule, without proof, and drew another. The four survivors are
-listed below. Each makes the bank read more often or the interpolator load in
-firings 0 to 2, and no output takes the result. The tile sum register loads
-only for firing 3 samples, every firing 3 sample reloads the interpolator
-before its value is formed, and a word below address zero is zeroed after the
-read.
+The tile's bank macro is simulated by a model of the project's own
+(``tb/mbf_bank_model.sv``), which the tile's sign-off configuration names
+under ``[[macro]]``, so that sign-off takes it in place of the kit's for the
+RTL and for both netlists. It has the kit model's ports and function: a
+write under the bit mask, a read with a write that returns the word as
+written, read data held between reads, and the BIST port selection.
+``A_DLY`` has no effect, as in the kit model. The tile testbench passes all
+six runs with either model. At every clock edge the model
+also posts the enable, write, read and address pins that the edge samples
+into ``bank_pins`` of the testbench package. The bank is found by the
+element's generate index in the model's instance path (``g_element[1]`` in
+the RTL, ``\g_element[1]`` or ``g_element\[1\]`` in a netlist).
 
-.. table:: Surviving tile mutants
+The tile testbench judges those pins in the following cycle against the
+bank schedule of section 5.1 of the specification, from the commands, delay
+loads and resets that it has driven, and counts every difference as an
+error. It names nothing inside the design, so the design check accepts it.
+The rules below apply beyond the table of section 5.1.
+
+.. table:: Bank schedule check
 
    ==================================================  ==============================================
-   mutant                                              why no port shows it
+   case                                                accepted pins
    ==================================================  ==============================================
-   ``decoding`` stuck at 1 in element 1                extra partner and delayed reads and
-   (``mbf_element.sv`` line 58)                        interpolator loads in firings 0 to 2, all
-                                                       reloaded in firing 3 before use
-   ``decoding && !near_addr[ADDR_W]`` stuck at 1 in    the delayed read of slot 3 in every firing and
-   element 0 (line 92)                                 below address zero, whose word is never used
-                                                       in firings 0 to 2 and is zeroed in firing 3
-   ``!near_addr[ADDR_W]`` stuck at 1 in element 1      a delayed read below address zero, whose word
-   (line 94)                                           is zeroed
-   ``bank_read_next`` stuck at 1 in element 1          a read in every slot, which the macro serves
-   (line 83)                                           as a write-through in slot 2, and whose extra
-                                                       words the slot 3 read replaces before use
+   no command owns the edge                            idle
+   ``A_MEN`` high with neither read nor write          idle, since the macro does nothing
+   an edge before ``rst_n`` has been low for four      any, because the netlists start from random
+   cycles in a row for the first time                  or all-ones flip-flops, whose bank pins mean
+                                                       nothing until the tile's reset has acted
+   ``rst_n`` low from the command's cycle to three     the scheduled access or none, because the
+   cycles before the slot's edge                       reset may cut the sample short
+   delayed read after a reset, before a delay load     a read of any address or none, because the
+   and a step have set the coarse delay                coarse delay register has no reset
+   a bank that posts no pins at an edge                none, this is an error
    ==================================================  ==============================================
 
-The same command was run with ``--seed 1``, ``--seed 2`` and ``--seed 3`` for
-three further draws, named below by their seed. Every draw passed both bars,
-and the tile's coverage was 100% of 104 lines and 100% of 44 branches in each.
-The results are listed below, with the time of the mutant check on three
-threads.
+With this check, the tile's draw of sign-off (``signoff run
+signoff/mbf_tile.toml -j 3 --only mutants,coverage``) caught 30 of 30
+mutants over all modules (at least 26 required) and 20 of 20 in control
+logic (at least 14 required), and none survived. The same command was run
+with ``--seed 1``, ``--seed 2`` and ``--seed 3`` for three further draws,
+named below by their seed. Coverage was 100% of 104 lines and 100% of 44
+branches in each. The results are listed below, with the time of the mutant
+check on three threads.
 
 .. table:: Tile mutant draws
 
    ============  ==============  ==============  ==========  =========  ======
    draw          all modules     control logic   set aside   survivors  time
    ============  ==============  ==============  ==========  =========  ======
-   default       30 of 30        16 of 20        1           4          58 s
-   seed 1        28 of 30        19 of 20        0           3          50 s
-   seed 2        29 of 30        18 of 20        2           3          62 s
-   seed 3        28 of 30        17 of 20        1           5          54 s
+   default       30 of 30        20 of 20        1           0          61 s
+   seed 1        30 of 30        20 of 20        0           0          62 s
+   seed 2        30 of 30        20 of 20        1           0          55 s
+   seed 3        30 of 30        20 of 20        1           0          58 s
    ============  ==============  ==============  ==========  =========  ======
 
-The mutants set aside in the further draws are bit 3 of the bank address
-inverted at the macro pins in element 2, ``phase[2]`` stuck at 1 as the
-condition of the idle address in element 1 (line 92), and the lost reset of
-``bank_write_q`` in element 2 (line 105). The 11 survivors of the further
-draws are of the same kinds as those of the default draw and are listed
-below.
+Sign-off set three control mutants aside by rule, without proof, and drew
+others. Each changes only the pins of an idle bank, which the macro ignores
+and the check accepts: ``bank_enable_q`` stuck at 1 in element 0
+(``mbf_element.sv`` line 104) in the default draw, ``phase[2]`` stuck at 1
+as the condition of the idle address in element 1 (line 92) in seed 2, and
+the lost reset of ``bank_write_q`` in element 2 (line 105), whose write pin
+then rises only while ``A_MEN`` is low, in seed 3.
 
-.. table:: Survivors of the further draws
+The 15 mutants that survived these draws before the check are listed below,
+each with its draw and the first difference that the check reported in its
+failing run (``pulser``). Bit 3 of the bank address inverted at the macro
+pins in element 2, which seed 2 had set aside, is now caught as well.
+
+.. table:: Former survivors caught at the bank pins
 
    ==================================================  =========  ==============================================
-   mutant                                              draw       why no port shows it
+   mutant                                              draw       first difference
    ==================================================  =========  ==============================================
-   ``partner_addr[10]`` stuck at 0 in the slot 1 read  seed 1     a partner read below address zero, whose word
-   enable of element 1 (line 88)                                  the interpolator zeroes
-   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 1     firing 1 decodes like firing 3 inside the
-   element 0 (line 58)                                            element, and its extra reads and interpolator
-                                                                  loads are all reloaded in firing 3 before use
-   the read enable after the ``phase[1]`` branch       seed 1     a read in slot 3 of every firing and in every
-   stuck at 1 in element 2 (line 89)                              cycle between firings, whose words the slot 0
-                                                                  read replaces or nothing takes
-   ``decoding`` stuck at 1 in the interpolator         seed 2     a capture of the fine phase in firings 0 to 2,
-   capture of element 2 (line 168)                                which every firing 3 sample repeats before use
-   read enable of the ``phase[1]`` branch stuck at 1   seed 2,    a read with the write in slot 2, which the
-   in element 1 (line 89)                              seed 3     macro serves as a write-through whose word the
-                                                                  slot 3 read replaces before use
-   ``bank_read_q`` stuck at 1 in element 0 (line 104)  seed 2     as above, since the macro reads only while
-                                                                  enabled
-   ``command_firing != 2'd0`` stuck at 1 in element 0  seed 3     a slot 0 read in firing 0, whose word the
-   (line 83)                                                      update ignores
-   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 3     as for element 0
+   ``decoding`` stuck at 1 in element 1                default    slot 3 read in firing 0
+   (``mbf_element.sv`` line 58)
+   ``decoding && !near_addr[ADDR_W]`` stuck at 1 in    default    slot 3 read in firing 0, at address 1017
+   element 0 (line 92)
+   ``!near_addr[ADDR_W]`` stuck at 1 in element 1      default    slot 3 read in firing 3 below address zero
+   (line 94)                                                      (address 1022)
+   ``bank_read_next`` stuck at 1 in element 1          default    read outside any sample
+   (line 83)
+   ``partner_addr[10]`` stuck at 0 in the slot 1 read  seed 1     slot 1 read in firing 3 below address zero
+   enable of element 1 (line 88)                                  (address 1021)
+   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 1     slot 3 read in firing 1
+   element 0 (line 58)
+   the read enable after the ``phase[1]`` branch       seed 1     read outside any sample
+   stuck at 1 in element 2 (line 89)
+   read enable of the ``phase[1]`` branch stuck at 1   seed 2,    read with the slot 2 write
+   in element 1 (line 89)                              seed 3
+   ``bank_read_q`` stuck at 1 in element 0 (line 104)  seed 2     read with the slot 2 write
+   ``command_firing != 2'd0`` stuck at 1 in element 0  seed 3     slot 0 read in firing 0
+   (line 83)
+   ``firing_q[1]`` stuck at 1 in ``decoding`` of       seed 3     slot 3 read in firing 1
    element 2 (line 58)
-   ``bank_read_q`` stuck at 1 in element 1 (line 104)  seed 3     a read with the write in slot 2, as above
-   ``step_q`` stuck at 1 in element 3 (line 46)        seed 3     the partner read and tap load at every firing
-                                                                  3 sample, whose word equals the one that is
-                                                                  reused within a step
+   ``bank_read_q`` stuck at 1 in element 1 (line 104)  seed 3     read with the slot 2 write
+   ``step_q`` stuck at 1 in element 3 (line 46)        seed 3     slot 1 read in firing 3 within a step
    ==================================================  =========  ==============================================
 
-The bank schedule of section 5.1 of the specification is not checked at the
-macro pins. Sign-off's design check rejects a testbench that binds a monitor
-into the design or reaches inside it, and the tile's ports do not show the
-bank enables, so these mutants stay as survivors. A monitor bound to the
-four bank macros, with the slot and firing rules of section 5.1, was
-written and caught every mutant of the four draws and each survivor above
-planted by hand, but it fails the design check and is not part of the
-bench. A simulation model of the bank macro of the project's own, named
-under ``[[macro]]``, that reports its accesses to the bench would serve. It
-is not written.
+The last former survivor, ``decoding`` stuck at 1 in the interpolator
+capture of element 2 (line 168), is not in the seed 2 draw any more, which
+set fewer mutants aside and so drew fewer others. Planted by hand, it passes
+all six runs. It loads only the interpolator's fine phase and below-zero
+flag in firings 0 to 2, which every firing 3 sample captures again before
+its value is formed, and it changes no bank pin.
+
+The check was seen to fail once. A copy of the RTL with ``bank_read_next``
+stuck at 1 in element 1, built with the model and the testbench by the
+commands beside the check in ``tb/mbf_tile_tb.sv``, failed all six runs
+with 21 errors each, starting with:
+
+.. code-block:: text
+
+   ERROR cycle 23: bank 1 outside any sample: read 1 write 0 address 0, expected idle
+
+The same commands on the unchanged RTL passed all six runs.
+
+``signoff run signoff/mbf_tile.toml -j 3 --only design,bench,gatesim,macros``
+passed all four checks with the model, on the synthesised and final
+netlists of run R28's tile (12 of 12 gate simulations, three random starts
+and all ones each). A first version of the check failed every gate
+simulation from random and all-ones starts with one error per bank at cycle
+2, a read before the tile's reset had acted. Bank pins are therefore judged
+only after the first reset has held ``rst_n`` low for four cycles (table
+above). The runs on the RTL did not show it.
 
 The mutants below were also planted by hand in a copy of the RTL and run
 through all six runs.
@@ -383,4 +418,7 @@ through all six runs.
                                                        clears both within the minimum reset length
    reset of the bank write enable removed              survives, as a write in flight when the
                                                        reset acts may be done
+   ``bank_read_next`` stuck at 1 in element 1          every run fails at the bank pins
+   ``decoding`` stuck at 1 in the interpolator         survives, see above
+   capture of element 2
    ==================================================  ==============================================

@@ -14,7 +14,8 @@ gds   = "build/mbf_tile/final.gds"
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/mbf_bank_model.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes

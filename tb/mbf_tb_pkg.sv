@@ -86,4 +86,21 @@ package mbf_tb_pkg;
     return hash[11:0];
   endfunction
 
+  // ==========================================================================
+  // Element bank pins, posted by the bank model at every edge
+  // ==========================================================================
+
+  localparam int BANKS = 4;
+
+  typedef struct packed {
+    logic       enable;
+    logic       write;
+    logic       read;
+    logic [9:0] address;
+  } bank_pins_t;
+
+  bank_pins_t bank_pins  [BANKS];
+  bit         bank_fresh [BANKS];
+  string      bank_stray = "";
+
 endpackage

@@ -184,6 +184,32 @@ module mbf_tile_tb;
   // rst_n two cycles back: the tile follows its port reset one cycle later
   logic rst_n_before = 1'b0;
 
+  // Commands, rst_n and coarse delays of the last cycles, for the bank
+  // schedule. Delays are unknown from a reset until a load and a step.
+  localparam int HISTORY = 8;
+
+  typedef struct packed {
+    logic                       given;
+    logic [1:0]                 firing;
+    logic [ADDR_W-1:0]          address;
+    logic                       step;
+    logic                       known;
+    logic [3*TILE_ELEMENTS-1:0] coarse;
+  } command_entry;
+
+  command_entry               commands       [HISTORY] = '{default: '0};
+  bit                         reset_low      [HISTORY] = '{default: 1'b0};
+  logic [3*TILE_ELEMENTS-1:0] pending_coarse           = '0;
+  logic [3*TILE_ELEMENTS-1:0] active_coarse            = '0;
+  bit                         pending_known            = 1'b0;
+  bit                         active_known             = 1'b0;
+
+  // Bank pins are judged once a reset has held them idle. The netlists start
+  // from random or all-ones flops, whose bank enables mean nothing until the
+  // tile's own reset stage has acted.
+  int                         reset_cycles             = 0;
+  bit                         banks_settled            = 1'b0;
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -234,6 +260,114 @@ module mbf_tile_tb;
         latency_max = int'(now - latency_strobe);
       end
       latency_strobe = -1;
+    end
+  endfunction
+
+  // Fail once: a copy of the RTL with bank_read_next stuck at 1 in element 1
+  // must fail every run, workload first with "bank 1 outside any sample:
+  // read 1 write 0 address 0, expected idle".
+  //   mkdir -p build/tb_bank && cp -r rtl build/tb_bank/
+  //   sed -i -e '0,/^($/s//#(parameter int ELEMENT = 0) (/' \
+  //     -e '/bank_read_next = decoding && !near_addr/{n;a\    if (ELEMENT == 1) bank_read_next = 1;' \
+  //     -e '}' build/tb_bank/rtl/tile/mbf_element.sv
+  //   sed -i 's/mbf_element u_element (/mbf_element #(.ELEMENT(j)) u_element (/' build/tb_bank/rtl/tile/mbf_tile.sv
+  //   rtl=build/tb_bank/rtl; verilator --binary --timing -Wno-fatal --top-module mbf_tile_tb \
+  //     --Mdir build/tb_bank/obj $rtl/{mbf_pkg,lib/mbf_sram_1024x64,tile/mbf_element,tile/mbf_interpolator}.sv \
+  //     $rtl/tile/mbf_tile.sv tb/{mbf_tb_pkg,mbf_bank_model,mbf_tile_tb}.sv
+  //   build/tb_bank/obj/Vmbf_tile_tb +test=workload
+  //
+  // Slot n of a command given in cycle C is sampled at edge C+3+n. The bank
+  // model posts the pins that edge E samples, and they are judged in cycle E.
+  // A reset low from cycle C to E-3 may cut an access short, so it may be
+  // missing but never different.
+  function automatic void check_banks(input longint sampled);
+    command_entry entry;
+    bank_pins_t   pins;
+    int           slot;
+    int           target;
+    int           delay;
+    bit           cut;
+    bit           decode;
+    bit           free;
+    bit           read;
+    bit           write;
+    bit           expect_read;
+    bit           expect_write;
+
+    if (bank_stray != "") begin
+      fail($sformatf("bank model without an element index at %s", bank_stray));
+      bank_stray = "";
+    end
+
+    if (!banks_settled) begin
+      bank_fresh = '{default: 1'b0};
+      return;
+    end
+
+    slot  = -1;
+    entry = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (sampled >= 3 + s && commands[(sampled - 3 - s) % HISTORY].given) begin
+        if (slot >= 0) begin
+          fail($sformatf("two commands share bank edge %0d", sampled));
+        end
+        slot  = s;
+        entry = commands[(sampled - 3 - s) % HISTORY];
+      end
+    end
+    cut = 1'b0;
+    for (int c = 3 + slot; c >= 3 && slot >= 0; c--) begin
+      cut |= reset_low[(sampled - c) % HISTORY];
+    end
+    decode = entry.firing == 2'd3;
+
+    for (int bank = 0; bank < TILE_ELEMENTS; bank++) begin
+      if (!bank_fresh[bank]) begin
+        fail($sformatf("bank %0d reported no pins at edge %0d", bank, sampled));
+        continue;
+      end
+      bank_fresh[bank] = 1'b0;
+      pins  = bank_pins[bank];
+      read  = pins.enable && pins.read;
+      write = pins.enable && pins.write;
+
+      // slot 0 reads t after firing 0, slot 2 writes t, and in firing 3 slot
+      // 3 reads t-d and slot 1 reads t-d-1 at the first sample of a step
+      delay        = int'(entry.coarse[3 * bank +: 3]);
+      target       = int'(entry.address);
+      expect_read  = 1'b0;
+      expect_write = 1'b0;
+      free         = 1'b0;
+      case (slot)
+        0: expect_read = entry.firing != 2'd0;
+        1: begin
+          target      = target - delay - 1;
+          expect_read = decode && entry.step && target >= 0;
+          free        = decode && entry.step && !entry.known;
+        end
+        2: expect_write = 1'b1;
+        3: begin
+          target      = target - delay;
+          expect_read = decode && target >= 0;
+          free        = decode && !entry.known;
+        end
+        default: ;
+      endcase
+
+      // A delayed read after a reset may go to any address, as the cases
+      // decode nothing with it.
+      if (read == expect_read && write == expect_write && (!(read || write) || int'(pins.address) == target)) begin
+        continue;
+      end
+      if ((!(read || write) && cut) || (free && !write)) begin
+        continue;
+      end
+      fail($sformatf("bank %0d %s: read %0d write %0d address %0d, expected %s", bank,
+                     (slot < 0) ? "outside any sample" : $sformatf("slot %0d firing %0d sample %0d", slot,
+                                                                   entry.firing, entry.address),
+                     read, write, pins.address,
+                     (expect_read || expect_write) ? $sformatf("read %0d write %0d address %0d", expect_read,
+                                                               expect_write, target) : "idle"));
     end
   endfunction
 
@@ -297,11 +431,12 @@ module mbf_tile_tb;
   endfunction
 
   function automatic void drive_inputs(input longint now);
-    logic [31:0] hash;
-    longint      offset;
-    int          sample_slot;
-    int          t;
-    bit          command;
+    logic [31:0]  hash;
+    longint       offset;
+    int           sample_slot;
+    int           t;
+    bit           command;
+    command_entry entry;
 
     rst_n_before = rst_n;
     rst_n        = !(now >= reset_from && now < reset_until);
@@ -354,6 +489,30 @@ module mbf_tile_tb;
     dly_code = load_now ? load_word : noise(now, 32'h0000_0d1c);
     load_now = 1'b0;
 
+    // bank schedule context
+    entry = '0;
+    if (!rst_n_before) begin
+      pending_known = 1'b0;
+      active_known  = 1'b0;
+    end else begin
+      if (dly_load) begin
+        for (int element = 0; element < TILE_ELEMENTS; element++) begin
+          pending_coarse[3 * element +: 3] = dly_code[8 * element + 5 +: 3];
+        end
+        pending_known = 1'b1;
+      end
+      if (command && seq_step) begin
+        active_coarse = pending_coarse;
+        active_known  = pending_known;
+      end
+      entry = '{given: command, firing: seq_firing, address: seq_addr, step: seq_step, known: active_known,
+                coarse: active_coarse};
+    end
+    commands[now % HISTORY]  = entry;
+    reset_low[now % HISTORY] = !rst_n;
+    reset_cycles             = rst_n ? 0 : reset_cycles + 1;
+    banks_settled           |= reset_cycles >= 4;
+
     // pulser codes
     seq_tx_code = '0;
     if (now < pulse_until) begin
@@ -380,6 +539,7 @@ module mbf_tile_tb;
     if (running) begin
       if (now >= check_start) begin
         check_outputs(now);
+        check_banks(now);
       end
       while (running && pc < script_length && longint'(field(script[pc], 1)) <= now) begin
         execute(script[pc]);

@@ -46,6 +46,7 @@ changed before they were committed.
    R28   both          e42ca44  layout, x2    +1.309    0.000    +0.077    0         0      tile PASS twice, equal GDS
    R29   vryheid_mbf   f860fa1  ECO           +0.508    \-       +0.478    0         \-     first wiring, read via island 9
    R30   vryheid_mbf   ac038f2  ECO sign-off  +1.889    \-       +0.404    0         \-     11 spares, frozen PASS
+   R31   both          6e96bca  release       +1.309    0.000    +0.041    0         0      all 12 parts pass; --release PASS
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -58,9 +59,10 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r17_r18_models_shift_hold.rst`` (R17 to R19) and
 ``r20_r23_release_1_1.rst`` (R20 to R23) and ``r24_r26_release_1_1.rst``
 (R24 to R26) and ``r27_release_1_1.rst`` (R27) and
-``r28_r30_group_done.rst`` (R28 to R30). For R29 and R30 the WNS and
-hold columns are those of the new paths of the change on the flow's
-extraction. For R15 to R18 the hold
+``r28_r30_group_done.rst`` (R28 to R30) and ``r31_release_1_2.rst``
+(R31). For R29 and R30 the WNS and hold columns are those of the new paths
+of the change on the flow's extraction. For R31 the WNS is the tile's and
+the hold the changed top's, both from sign-off. For R15 to R18 the hold
 column is the top's worst, at the fast corner. R18 and R19 ran on
 experimental commits that were not merged; their record describes the
 changes. From R5 on, timing is

@@ -1,17 +1,17 @@
 name,figure,value
 mbf_tile,bench_sum_latency_cycles,8
-mbf_tile,cell_area_um2,268644
+mbf_tile,cell_area_um2,268675
 mbf_tile,core_area_um2,2.56094e+06
 mbf_tile,die_area_um2,2.58552e+06
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,4
-mbf_tile,hold_slack_ns,0.0703
+mbf_tile,hold_slack_ns,0.076598
 mbf_tile,period_ns,9.708
-mbf_tile,power_mw,23.7334
-mbf_tile,setup_slack_ns,1.30201
+mbf_tile,power_mw,23.733
+mbf_tile,setup_slack_ns,1.30896
 mbf_tile,synth_cells,15476
 mbf_tile,timed_endpoints,6750
-mbf_tile,wire_length_um,988343
+mbf_tile,wire_length_um,988195
 vryheid_mbf,bench_decode_latency_cycles,13
 vryheid_mbf,bench_passthrough_cycles_max,4
 vryheid_mbf,bench_passthrough_cycles_min,4

@@ -34,18 +34,18 @@ one.
 
 .. table:: Budgets in ``func``
 
-   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================
-   ports                 dir    before  worst context (R7)   after   worst context (R10)  worst context (R15)   worst context (R17)   worst context (R26)   worst context (R27)   worst context (R30)
-   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================
-   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3     4.637 ns, tile 0      4.562 ns, tile 3      4.394 ns, tile 1      4.384 ns, tile 1      4.387 ns, tile 1
-   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3     4.117 ns, tile 2      4.117 ns, tile 1      4.138 ns, tile 3      4.150 ns, tile 3      4.139 ns, tile 3
-   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0     5.379 ns, tile 0      5.379 ns, tile 0      5.388 ns, tile 0      5.379 ns, tile 0      5.381 ns, tile 0
-   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3     4.969 ns, tile 3      4.966 ns, tile 3      5.030 ns, tile 3      5.042 ns, tile 3      5.032 ns, tile 3
-   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**  0.469 ns, tile 2      0.472 ns, tile 2      0.478 ns, tile 2
-   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1     2.426 ns, tile 0      2.419 ns, tile 0      2.387 ns, tile 1      2.413 ns, tile 1      2.392 ns, tile 0
-   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1      3.947 ns, tile 3      3.947 ns, tile 3      3.952 ns, tile 1
-   ``scan_*``            both   40%     no timed path        40%     no timed path        no timed path         no timed path         no timed path         no timed path         no timed path
-   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
+   ports                 dir    before  worst context (R7)   after   worst context (R10)  worst context (R15)   worst context (R17)   worst context (R26)   worst context (R27)   worst context (R30)   worst context (R31)
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
+   ``adc_data``          in     4.4 ns  4.521 ns, tile 0     4.7 ns  4.506 ns, tile 3     4.637 ns, tile 0      4.562 ns, tile 3      4.394 ns, tile 1      4.384 ns, tile 1      4.387 ns, tile 1      4.387 ns, tile 1
+   ``tx_code``           out    4.4 ns  4.141 ns, tile 3     4.3 ns  4.147 ns, tile 3     4.117 ns, tile 2      4.117 ns, tile 1      4.138 ns, tile 3      4.150 ns, tile 3      4.139 ns, tile 3      4.139 ns, tile 3
+   ``pt_in_*``           in     5.4 ns  5.377 ns, tile 0     5.5 ns  5.386 ns, tile 0     5.379 ns, tile 0      5.379 ns, tile 0      5.388 ns, tile 0      5.379 ns, tile 0      5.381 ns, tile 0      5.381 ns, tile 0
+   ``pt_out_*``          out    5.4 ns  5.015 ns, tile 3     5.2 ns  5.016 ns, tile 3     4.969 ns, tile 3      4.966 ns, tile 3      5.030 ns, tile 3      5.042 ns, tile 3      5.032 ns, tile 3      5.032 ns, tile 3
+   ``seq_*``, ``dly_*``  in     1.2 ns  0.486 ns, tile 0     0.6 ns  0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**  0.469 ns, tile 2      0.472 ns, tile 2      0.478 ns, tile 2      0.478 ns, tile 2
+   ``rst_n``             in     2.0 ns  2.555 ns, tile 1     2.7 ns  2.527 ns, tile 1     2.426 ns, tile 0      2.419 ns, tile 0      2.387 ns, tile 1      2.413 ns, tile 1      2.392 ns, tile 0      2.392 ns, tile 0
+   ``sum_*``             out    3.0 ns  5.665 ns, tile 3     5.8 ns  5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1      3.947 ns, tile 3      3.947 ns, tile 3      3.952 ns, tile 1      3.952 ns, tile 1
+   ``scan_*``            both   40%     no timed path        40%     no timed path        no timed path         no timed path         no timed path         no timed path         no timed path         no timed path
+   ====================  =====  ======  ===================  ======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
 
 The column of R10 comes from the flat timing of the levels rebuilt with the
 new budgets, in which every group of every tile lay within its budget. The
@@ -93,6 +93,12 @@ of its 5.8 ns budget) and 0.075 ns in shift (the scan inputs of
 ``u_tile0``). The station commands of ``u_tile3`` moved by 0.052 ns
 (``runs/r28_r30_group_done.rst``).
 
+The column of R31 comes from the release 1.2 run, a clean build of commit
+6e96bca that gave the same GDS as R28's base and R30's change. Its flat
+timing reports equal those of R30 line for line, so every value is the
+same, and every group of every tile lies within its budget
+(``runs/r31_release_1_2.rst``).
+
 Three first estimates were short. The ADC inputs pass a port buffer and the
 wire from the die pin, which the estimate undercounted. The reset fans out
 from the core reset synchronizer in the north strip to all four tiles. The
@@ -130,21 +136,21 @@ they keep 40%.
 
 .. table:: Budgets in ``shift``
 
-   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================
-   ports                 dir    before   worst context (R7)   after    worst context (R10)  worst context (R15)   worst context (R17)   worst context (R26)   worst context (R27)   worst context (R30)
-   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================
-   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3    16.737 ns, tile 0     16.662 ns, tile 3     16.494 ns, tile 1     16.484 ns, tile 1     16.487 ns, tile 1
-   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path        no timed path         no timed path         no timed path         no timed path         no timed path
-   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0    16.479 ns, tile 0     16.479 ns, tile 0     16.488 ns, tile 0     16.479 ns, tile 0     16.481 ns, tile 0
-   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3    16.069 ns, tile 3     16.066 ns, tile 3     16.130 ns, tile 3     16.142 ns, tile 3     16.132 ns, tile 3
-   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**  0.469 ns, tile 2      0.472 ns, tile 2      0.478 ns, tile 2
-   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1    18.919 ns, tile 0     18.916 ns, tile 0     18.606 ns, tile 1     18.617 ns, tile 1     18.603 ns, tile 0
-   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1      3.947 ns, tile 3      3.947 ns, tile 3      3.952 ns, tile 1
-   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0    17.466 ns, tile 0     17.466 ns, tile 0     17.430 ns, tile 0     17.418 ns, tile 0     17.493 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
+   ports                 dir    before   worst context (R7)   after    worst context (R10)  worst context (R15)   worst context (R17)   worst context (R26)   worst context (R27)   worst context (R30)   worst context (R31)
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
+   ``adc_data``          in     16.0 ns  16.621 ns, tile 0    16.8 ns  16.606 ns, tile 3    16.737 ns, tile 0     16.662 ns, tile 3     16.494 ns, tile 1     16.484 ns, tile 1     16.487 ns, tile 1     16.487 ns, tile 1
+   ``tx_code``           out    16.0 ns  no timed path        16.0 ns  no timed path        no timed path         no timed path         no timed path         no timed path         no timed path         no timed path
+   ``pt_in_*``           in     16.0 ns  16.477 ns, tile 0    16.6 ns  16.486 ns, tile 0    16.479 ns, tile 0     16.479 ns, tile 0     16.488 ns, tile 0     16.479 ns, tile 0     16.481 ns, tile 0     16.481 ns, tile 0
+   ``pt_out_*``          out    16.0 ns  16.115 ns, tile 3    16.3 ns  16.116 ns, tile 3    16.069 ns, tile 3     16.066 ns, tile 3     16.130 ns, tile 3     16.142 ns, tile 3     16.132 ns, tile 3     16.132 ns, tile 3
+   ``seq_*``, ``dly_*``  in     16.0 ns  0.486 ns, tile 0     0.6 ns   0.524 ns, tile 0     **0.675 ns, tile 1**  **0.665 ns, tile 1**  0.469 ns, tile 2      0.472 ns, tile 2      0.478 ns, tile 2      0.478 ns, tile 2
+   ``rst_n``             in     16.0 ns  19.109 ns, tile 1    19.3 ns  19.062 ns, tile 1    18.919 ns, tile 0     18.916 ns, tile 0     18.606 ns, tile 1     18.617 ns, tile 1     18.603 ns, tile 0     18.603 ns, tile 0
+   ``sum_*``             out    16.0 ns  5.665 ns, tile 3     5.8 ns   5.707 ns, tile 3     4.953 ns, tile 1      4.944 ns, tile 1      3.947 ns, tile 3      3.947 ns, tile 3      3.952 ns, tile 1      3.952 ns, tile 1
+   ``scan_in``,          in     16.0 ns  17.917 ns, tile 0    18.1 ns  17.926 ns, tile 0    17.466 ns, tile 0     17.466 ns, tile 0     17.430 ns, tile 0     17.418 ns, tile 0     17.493 ns, tile 0     17.493 ns, tile 0
    ``scan_en``,
    ``scan_mode``
-   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0    17.164 ns, tile 0     17.139 ns, tile 0     17.154 ns, tile 0     17.166 ns, tile 0     17.174 ns, tile 0
-   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================
+   ``scan_out``          out    16.0 ns  17.172 ns, tile 0    17.3 ns  17.145 ns, tile 0    17.164 ns, tile 0     17.139 ns, tile 0     17.154 ns, tile 0     17.166 ns, tile 0     17.174 ns, tile 0     17.174 ns, tile 0
+   ====================  =====  =======  ===================  =======  ===================  ====================  ====================  ====================  ====================  ====================  ====================
 
 In shift the die ports carry 40% of the period against the die's mean clock
 arrival, so every group that reaches a die port exceeds 40% at the tile by

@@ -672,9 +672,9 @@ to their ties. The top's table is written from the changed top, whose
 islands, and a last table gives the gates left free in those islands.
 
 .. begin generated spare tables
-.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/eco/final.def (R30). Do not edit by hand.
+.. Written by flow/handoff/spare_table.py from build/mbf_tile/final.def and build/eco/final.def (R31). Do not edit by hand.
 
-In run R30 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
+In run R31 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of mbf_tile
 
@@ -875,7 +875,7 @@ In run R30 ``mbf_tile`` holds 24 islands of 192 spare cells, listed below with t
    ``spare_23_tielo``  23      sg13g2_tielo    1,676.16  971.46  free
    ==================  ======  ==============  ========  ======  =====
 
-In run R30 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
+In run R31 ``vryheid_mbf`` holds 20 islands of 160 spare cells, listed below with their lower left corners in um.
 
 .. table:: Spare cells of vryheid_mbf
 

@@ -8,7 +8,7 @@
 Reads build/flat/flatref_MODE_CORNER.txt (flat timing, die ports against the
 models' reference pins) and build/flat/model_MODE_CORNER.txt (the top through
 the tile's Liberty models), and writes build/flat/compare_MODE_CORNER.txt.
-Exits 1 when a group lies outside the tolerance, 2 when a table is missing
+Exits 1 when a group lies outside the tolerance or its own bound, 2 when a table is missing
 or has a line it cannot read."""
 
 import re
@@ -21,16 +21,23 @@ from pathlib import Path
 PESSIMISM = 0.10
 OPTIMISM = {"setup": 0.05, "hold": 0.002}
 
-# One model serves both modes, so it carries the reset path that scan mode
-# opens into every register's asynchronous reset. In func that path is held
-# off, and the model reads the reset group's setup far below flat timing.
-UNBOUNDED_PESSIMISM = {("reset", "func", "setup")}
+# Two cases lie outside that tolerance by their nature (specification 11.3).
+# Each has a bound of its own in the direction it leaves, per corner, set at
+# the largest measured size plus a margin; the other direction keeps the
+# tolerance above. A corner without a bound stops the script.
+#
+# One model serves both modes, so it is written with scan_mode free and
+# carries the path that scan mode's bypass opens from rst_n straight to the
+# synchronous clear logic at the D input of every flip-flop. In func that
+# path is held off and rst_n reaches only the tile's reset register, so the
+# model reads the reset group's setup far below flat timing.
+PESSIMISM_BOUND = {("reset", "func", "setup"): {"slow": 3.40, "fast": 1.20}}
 
 # In shift the reset enters from the pclk side and is bounded by a maximum
 # delay that ignores clock latency. A model folds the tile's clock insertion
 # into its constraint, so it reads that path's setup high by about the
-# insertion. Flat timing signs the path off.
-UNBOUNDED_OPTIMISM = {("reset", "shift", "setup")}
+# insertion.
+OPTIMISM_BOUND = {("reset", "shift", "setup"): {"slow": 1.40, "fast": 0.60}}
 
 ROW = re.compile(
     r"^(\w+)\s+tile (\d) (in|out)\s+"
@@ -63,6 +70,15 @@ def read_table(path):
     return rows
 
 
+def bound(bounds, group, mode, check, corner, tolerance):
+    """The case's own bound at this corner, or the tolerance."""
+    if (group, mode, check) not in bounds:
+        return tolerance
+    if corner not in bounds[(group, mode, check)]:
+        fail(f"no bound for {group} {mode} {check} at the {corner} corner")
+    return bounds[(group, mode, check)][corner]
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: model_compare.py MODE CORNER")
@@ -76,6 +92,11 @@ def main():
     lines = [f"Tile models against flat timing, {mode} mode, {corner} corner, slack in ns",
              f"tolerance: the model at most {PESSIMISM:.2f} below flat, at most "
              f"{OPTIMISM['setup']:.2f} above in setup and {OPTIMISM['hold']:.2f} in hold",
+             "bounds of their own: " + ("; ".join(
+                 [f"{g} {c} at most {bound(PESSIMISM_BOUND, g, m, c, corner, 0):.2f} below"
+                  for g, m, c in PESSIMISM_BOUND if m == mode] +
+                 [f"{g} {c} at most {bound(OPTIMISM_BOUND, g, m, c, corner, 0):.2f} above"
+                  for g, m, c in OPTIMISM_BOUND if m == mode]) or "none"),
              "",
              f"{'group':<8} {'tile':<6} {'flat setup':>10} {'model':>8} {'diff':>7} "
              f"{'flat hold':>10} {'model':>8} {'diff':>7}  result"]
@@ -96,18 +117,24 @@ def main():
                          f"{'none':>10} {model_row[1]:8.3f} {'':>7}  ok, model only")
             continue
         notes = []
+        bounded = []
         cells = []
         for check, flat_value, model_value in zip(("setup", "hold"), flat_row, model_row):
             diff = model_value - flat_value
             cells.append(f"{flat_value:10.3f} {model_value:8.3f} {diff:+7.3f}")
-            if diff < -PESSIMISM - 5e-4 and (group, mode, check) not in UNBOUNDED_PESSIMISM:
+            low = bound(PESSIMISM_BOUND, group, mode, check, corner, PESSIMISM)
+            high = bound(OPTIMISM_BOUND, group, mode, check, corner, OPTIMISM[check])
+            if diff < -low - 5e-4:
                 notes.append(f"{check} pessimistic")
-            elif diff > OPTIMISM[check] + 5e-4 and (group, mode, check) not in UNBOUNDED_OPTIMISM:
+            elif diff > high + 5e-4:
                 notes.append(f"{check} optimistic")
+            elif low != PESSIMISM or high != OPTIMISM[check]:
+                bounded.append(f"{check} held to its bound, {low:.2f} below and {high:.2f} above")
         faults += bool(notes)
-        lines.append(f"{label} {cells[0]} {cells[1]}  " + ("ok" if not notes else "FAULT, " + ", ".join(notes)))
+        result = "FAULT, " + ", ".join(notes) if notes else ", ".join(["ok"] + bounded)
+        lines.append(f"{label} {cells[0]} {cells[1]}  {result}")
 
-    lines += ["", f"{faults} groups outside the tolerance"]
+    lines += ["", f"{faults} groups outside the tolerance or their bound"]
     text = "\n".join(lines) + "\n"
     (folder / f"compare_{mode}_{corner}.txt").write_text(text)
     print(text, end="")

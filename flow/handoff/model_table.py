@@ -31,8 +31,12 @@ def read_context(mode, corner):
     if not path.exists():
         raise Unreadable(f"missing {path}")
     groups = {}
-    for line in path.read_text().splitlines()[4:]:
-        if not line.strip() or line.endswith("outside the tolerance"):
+    inside = False
+    for line in path.read_text().splitlines():
+        if line.startswith("group "):
+            inside = True
+            continue
+        if not inside or not line.strip() or line.endswith("outside the tolerance or their bound"):
             continue
         match = ROW.match(line)
         if not match:
@@ -47,6 +51,8 @@ def read_context(mode, corner):
             entry["note"] = "no path"
         elif "model only" in result:
             entry["note"] = "model only"
+        if "bound" in result:
+            entry["bounded"] = True
         if result.startswith("FAULT"):
             entry["faults"] += 1
     if not groups:
@@ -66,6 +72,7 @@ def block(run):
              f"The table below comes from ``make flat-timing`` of run {run} and was written",
              "by ``flow/handoff/model_table.py``. Each figure is the model's slack minus",
              "the flat slack, over the four tiles, in ns. A negative figure is pessimistic.",
+             "'within bound' marks a case held to a bound of its own (specification, section 11.3).",
              "",
              ".. table:: Tile models against flat timing",
              ""]
@@ -76,7 +83,7 @@ def block(run):
             if entry["faults"]:
                 result = f"{entry['faults']} outside"
             else:
-                result = entry["note"] or "within"
+                result = entry["note"] or ("within bound" if entry.get("bounded") else "within")
             rows.append((group, mode, corner, span(entry["setup"]), span(entry["hold"]), result))
     widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
     rule = "   " + "  ".join("=" * width for width in widths)

@@ -594,9 +594,11 @@ The following limits are known.
   and count only about half of the SRAM accesses (section 12).
 * The tile models' constraints follow the clock and data slews, but their
   clock-to-output arcs assume an ideal clock slew. Section 10 gives their
-  agreement with flat timing. The reset group lies outside the tolerance by
-  its nature in both modes (the Vryheid-MBF specification, section 11.3), so
-  only flat timing signs it off.
+  agreement with flat timing. The reset group's setup lies outside the
+  tolerance by its nature in both modes and is held to bounds of its own
+  (the Vryheid-MBF specification, section 11.3): through the models it reads
+  up to 3.40 ns low in ``func`` and 1.40 ns high in ``shift`` at the slow
+  corner. Flat timing signs its paths off.
 * Power was computed at the slow and typical corners only. The fast corner,
   whose SRAM view is at -55 C, was not run.
 

@@ -146,7 +146,8 @@ the written value, not the working copy that a running group uses.
    0x008         TIMING       RW      0x0000_0100   [7:0] PULSE_CYCLES; [15:8] ZONE_DELAY,
                                                     a write of 0 stores 1
    0x00C         GROUPS       RW      0xE4E4_E4E4   [2e+1:2e] virtual transmit group of element e
-   0x010         MASK         RW      0x0000_0000   [e] element e stays idle when 1
+   0x010         MASK         RW      0x0000_0000   [e] element e sends no pulse when 1. Its
+                                                    samples are still summed.
    0x014         TILE         RW      0x0000_0000   [3:0] tile number sent on ``beam_tile``
    0x020-0x02C   TRIM0-TRIM3  RW      0x0000_0000   TRIMn byte j: trim of element 4n+j, signed
    0x400-0x7FC   PROFILE      RW      none          shadow bank word (offset - 0x400) / 4
@@ -165,8 +166,8 @@ outside ``presetn``, in the setup phase or in an access phase whose setup
 phase fell into the reset. ``apb_pready`` is 0 in the access phase until the
 transfer has crossed to the ``clk`` domain and back, and 1 in its last cycle,
 with ``apb_prdata`` and ``apb_pslverr``. With the nominal clocks a transfer
-completes within 10 ``pclk`` cycles of its setup phase, and the next can
-start 6 ``pclk`` cycles later at most.
+completes within 10 ``pclk`` cycles of its setup phase, or within 14 of the
+previous transfer's last cycle if that is later.
 
 A transfer completes with PSLVERR = 1 and has no effect when its address is
 not mapped or not aligned, when it addresses the profile window while a swap
@@ -202,6 +203,9 @@ register, memory or event.
    SWAP written 1 while a swap is pending      no change, one swap takes effect
    SWAP written 1 while idle                   the banks swap at once; SWAP reads 0 after the
                                                transfer completes
+   swap still pending when firing 3 ends       stays pending until the next group start, also
+                                               through the idle time between groups; PROFILE
+                                               accesses get PSLVERR = 1 until then
    APB access while ``rst_n`` is low           PSLVERR = 1, no effect
    ``rst_n`` during an APB transfer            a write captured by the ``clk`` side before its reset
                                                is done whole, otherwise it is dropped whole; a

@@ -51,7 +51,7 @@ It is a power of two from 4 to 16 and is held in ``rtl/mbf_pkg.sv``. The value
    item                    value
    ======================  ===============================================
    core clock ``clk``      103 MHz, period 9.708 ns
-   APB clock ``pclk``      50 MHz, asynchronous to ``clk``
+   APB clock ``pclk``      50 MHz at most, asynchronous to ``clk``
    scan shift              25 MHz on ``clk`` and ``pclk``
    sample period           4 cycles of ``clk`` (25.75 MS/s)
    elements                16, four per tile, element e in tile e / 4
@@ -114,8 +114,8 @@ are active low and asynchronous at the pins.
 and its rise, so the whole ``clk`` domain enters and leaves reset on a clock
 edge, two edges after the pin changes (three if the change misses the first
 stage's setup time). The tiles register that reset once more and follow one
-cycle later. ``clk`` must run during the
-reset. Only the pulser outputs ``tx_code`` and ``tx_fire`` are cleared at
+cycle later. Both clocks must run during either reset. Otherwise ``pclk``
+may be stopped, held low, between or during transfers. Only the pulser outputs ``tx_code`` and ``tx_fire`` are cleared at
 once: the pin value is gated by ``rst_n`` after the last register. This
 avoids an asynchronous clear that could change SRAM enables, SRAM addresses or
 ``beam_valid`` close to a clock edge.
@@ -149,7 +149,10 @@ domain sees the reset, and the four-phase handshake that must settle before
 the reset ends (section 9).
 
 A trigger that is already high when the core leaves reset is not a rising
-edge. It must fall and rise again to start a firing.
+edge. It must fall and rise again to start a firing. At the pins, a trigger
+rise or a strobe before the cycle in which ``rst_n`` rises is not seen, one
+two or more cycles after that cycle is seen, and one in that cycle or the
+next may be seen or not.
 
 4. Firing sequencer
 ===================
@@ -174,8 +177,9 @@ rises before then stays pending.
 ``clk`` domain. A trigger that rises in cycle r, with the firing index at
 firing f, starts firing f at the first expected strobe in cycle r+4 or later.
 That strobe is the firing's first strobe, and is cycle 0 for the rest of this
-section. A firing is pending from the synchronized rise until cycle 0 and
-active from cycle 0 to the end of its zone.
+section. A firing is pending from the synchronized rise, in cycle r+2 (r+3
+if the rise misses the first stage's setup time), until cycle 0, and active
+from cycle 0 to the end of its zone.
 
 A trigger that rises while a firing is pending or active is ignored and sets
 the sticky flag ``OVERRUN``. The trigger must stay high for at least three
@@ -225,7 +229,8 @@ the sticky flag ``STROBE_ERROR`` and abandons the group:
 
 A silent firing is started by a trigger and timed like any other, but it
 drives no pulse, records nothing and emits no word. Its strobes are still
-supervised and set ``STROBE_ERROR``. After firing 3 of the abandoned group the
+supervised. Every later break, in the same firing or in a silent one, sets
+``STROBE_ERROR`` again. After firing 3 of the abandoned group the
 next trigger starts firing 0 of a new group. A missing strobe thus costs
 exactly one group, and every block that received the same triggers stays on
 the same Hadamard row.
@@ -355,7 +360,9 @@ saturation, and loads each tile's word into the station above that tile.
 
 A write of 1 to ``CONTROL.SWAP`` requests a swap. The swap takes effect at
 the next group start, or at once when the block is idle (no firing pending or
-active, and the next firing is firing 0 of a new group). While a swap is
+active, and the next firing is firing 0 of a new group). A swap requested
+while a group runs stays pending until the next group start, also through the
+idle time between groups. While a swap is
 pending every access to the profile window completes with PSLVERR = 1 and has
 no effect.
 
@@ -723,14 +730,17 @@ worst setup and hold slack through the models with flat timing, both taking
 the die ports from the same reference registers. A model may read a slack at
 most 0.10 ns below flat timing, at most 0.05 ns above it in setup and never
 above it in hold (0.002 ns for rounding). Two cases lie outside that by
-their nature and are judged by flat timing alone:
+their nature. Each is held to a bound of its own in the direction it leaves,
+and to the tolerance in the other:
 
-- the reset group in ``func``, whose model carries the reset path that scan
-  mode opens into every register's asynchronous reset, and reads setup up to
-  2.7 ns low;
+- the reset group in ``func``, whose model carries the path that scan mode's
+  bypass opens from ``rst_n`` straight to the synchronous clear logic at the D
+  input of every flip-flop, and reads setup up to 3.40 ns low at the slow
+  corner and 1.20 ns low at the fast one;
 - the reset group in ``shift``, which enters from the ``pclk`` side under a
   maximum delay that ignores clock latency, while the model folds the tile's
-  clock insertion into its constraint and reads setup up to 1.3 ns high.
+  clock insertion into its constraint and reads setup up to 1.40 ns high at
+  the slow corner and 0.60 ns high at the fast one.
 
 12. Memories
 ============

@@ -156,6 +156,19 @@ strap-end-probe:
 #     t=t[:j]+re.sub(r'values\([^;]*\);',cut,t[j:k])+t[k:]; open(p,'w').write(t)"
 #   FLAT_MODE=func FLAT_CORNER=slow TILE_VIEWS=build/flat/bad sta -no_init -exit flow/model_timing.tcl
 #   python3 flow/model_compare.py func slow
+#
+# Fail once: models whose rst_n setup constraints are raised by 0.5 ns must
+# flag the reset group of every tile in func at both corners, and models
+# whose constraints are cut by 0.5 ns the same group in shift: both lie
+# outside the bounds of their own that the script holds for that group.
+#   mkdir -p build/flat/rst && cp build/mbf_tile/views/* build/flat/rst/
+#   for c in slow fast; do python3 -c "import re,sys; p='build/flat/rst/mbf_tile_$c.lib'; t=open(p).read(); \
+#     i=t.index('pin(\"rst_n\")'); j=t.index('setup_rising',i); k=t.index('pin(',j); \
+#     up=lambda m:re.sub(r'-?[0-9]+\.[0-9]+',lambda n:'%.5f'%(float(n.group())+0.5),m.group()); \
+#     t=t[:j]+re.sub(r'values\([^;]*\);',up,t[j:k])+t[k:]; open(p,'w').write(t)"; \
+#     FLAT_MODE=func FLAT_CORNER=$c TILE_VIEWS=build/flat/rst sta -no_init -exit flow/model_timing.tcl; \
+#     python3 flow/model_compare.py func $c; done
+#   and the same with -0.5 in place of +0.5 and shift in place of func.
 
 FLAT_CONTEXTS := func_slow func_fast shift_slow shift_fast
 

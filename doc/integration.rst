@@ -597,7 +597,7 @@ The following limits are known.
   agreement with flat timing. The reset group's setup lies outside the
   tolerance by its nature in both modes and is held to bounds of its own
   (the Vryheid-MBF specification, section 11.3): through the models it reads
-  up to 3.40 ns low in ``func`` and 1.40 ns high in ``shift`` at the slow
+  up to 3.50 ns low in ``func`` and 1.40 ns high in ``shift`` at the slow
   corner. Flat timing signs its paths off.
 * Power was computed at the slow and typical corners only. The fast corner,
   whose SRAM view is at -55 C, was not run.

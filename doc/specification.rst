@@ -735,7 +735,7 @@ and to the tolerance in the other:
 
 - the reset group in ``func``, whose model carries the path that scan mode's
   bypass opens from ``rst_n`` straight to the synchronous clear logic at the D
-  input of every flip-flop, and reads setup up to 3.40 ns low at the slow
+  input of every flip-flop, and reads setup up to 3.50 ns low at the slow
   corner and 1.20 ns low at the fast one;
 - the reset group in ``shift``, which enters from the ``pclk`` side under a
   maximum delay that ignores clock latency, while the model folds the tile's

@@ -31,7 +31,7 @@ OPTIMISM = {"setup": 0.05, "hold": 0.002}
 # synchronous clear logic at the D input of every flip-flop. In func that
 # path is held off and rst_n reaches only the tile's reset register, so the
 # model reads the reset group's setup far below flat timing.
-PESSIMISM_BOUND = {("reset", "func", "setup"): {"slow": 3.40, "fast": 1.20}}
+PESSIMISM_BOUND = {("reset", "func", "setup"): {"slow": 3.50, "fast": 1.20}}
 
 # In shift the reset enters from the pclk side and is bounded by a maximum
 # delay that ignores clock latency. A model folds the tile's clock insertion

@@ -357,59 +357,62 @@ at -40 C, so the fast model pairs cells at -40 C with SRAMs at -55 C.
 
 Against the tolerance of the Vryheid-MBF specification, section 11.3, the
 table below shows every group within it in both modes at both corners (run
-R26). The groups that start at a die port or a station read within 0.010 ns
-of flat timing. The groups that start at a tile's output read setup up to
-0.037 ns above flat timing at the slow corner, because the clock-to-output
-arcs assume an ideal clock slew. In R15, with single-valued constraints,
-eight groups lay outside at the slow corner, the station commands up to
-0.092 ns optimistic in setup.
+R32), but for the reset group's setup, which lies within the bound of its
+own that the same section gives. The other groups that start at a die port
+or a station read within 0.010 ns of flat timing. The groups that start at a
+tile's output read setup up to 0.036 ns above flat timing at the slow
+corner, because the clock-to-output arcs assume an ideal clock slew. In R15,
+with single-valued constraints, eight groups lay outside at the slow corner,
+the station commands up to 0.092 ns optimistic in setup.
 
 .. begin generated model comparison
 
-The table below comes from ``make flat-timing`` of run R26 and was written
+The table below comes from ``make flat-timing`` of run R32 and was written
 by ``flow/handoff/model_table.py``. Each figure is the model's slack minus
 the flat slack, over the four tiles, in ns. A negative figure is pessimistic.
+'within bound' marks a case held to a bound of its own (the Vryheid-MBF
+specification, section 11.3).
 
 .. table:: Tile models against flat timing
 
-   ========  =====  ======  ================  ================  ==========
+   ========  =====  ======  ================  ================  ============
    group     mode   corner  setup             hold              result
-   ========  =====  ======  ================  ================  ==========
-   adc       func   slow    +0.006 to +0.007  -0.006            within
+   ========  =====  ======  ================  ================  ============
+   adc       func   slow    +0.007            -0.006 to -0.005  within
    tx        func   slow    +0.030 to +0.032  -0.028 to -0.026  within
-   pt_in     func   slow    +0.007 to +0.037  -0.036 to -0.005  within
-   pt_out    func   slow    +0.029 to +0.037  -0.036 to -0.028  within
+   pt_in     func   slow    +0.007 to +0.036  -0.035 to -0.006  within
+   pt_out    func   slow    +0.028 to +0.036  -0.035 to -0.027  within
    north     func   slow    +0.007 to +0.009  -0.008 to -0.007  within
-   reset     func   slow    -3.257 to -3.256  -0.010 to -0.008  within
-   sum       func   slow    +0.031 to +0.032  -0.029 to -0.027  within
-   adc       func   fast    +0.002 to +0.004  -0.004 to -0.003  within
-   tx        func   fast    +0.009 to +0.012  -0.009 to -0.006  within
-   pt_in     func   fast    +0.003 to +0.013  -0.012 to -0.004  within
-   pt_out    func   fast    +0.007 to +0.013  -0.012 to -0.007  within
+   reset     func   slow    -3.379 to -3.377  -0.009 to -0.008  within bound
+   sum       func   slow    +0.031 to +0.032  -0.028 to -0.026  within
+   adc       func   fast    +0.003 to +0.004  -0.004 to -0.002  within
+   tx        func   fast    +0.009 to +0.011  -0.009 to -0.006  within
+   pt_in     func   fast    +0.003 to +0.013  -0.013 to -0.003  within
+   pt_out    func   fast    +0.007 to +0.013  -0.013 to -0.007  within
    north     func   fast    +0.003 to +0.004  -0.004 to -0.003  within
-   reset     func   fast    -1.055 to -1.054  -0.005 to -0.003  within
-   sum       func   fast    +0.008 to +0.011  -0.010 to -0.007  within
-   adc       shift  slow    +0.006 to +0.007  -0.006            within
+   reset     func   fast    -1.093 to -1.092  -0.005 to -0.003  within bound
+   sum       func   fast    +0.008 to +0.010  -0.010 to -0.007  within
+   adc       shift  slow    +0.007            -0.006 to -0.005  within
    tx        shift  slow    \-                \-                model only
-   pt_in     shift  slow    +0.007 to +0.037  -0.036 to -0.005  within
-   pt_out    shift  slow    +0.029 to +0.037  -0.036 to -0.028  within
-   north     shift  slow    +0.007 to +0.009  -0.007            within
-   reset     shift  slow    +1.232 to +1.234  -0.010 to -0.009  within
-   sum       shift  slow    +0.031 to +0.032  -0.030 to -0.027  within
-   scan_in   shift  slow    +0.007 to +0.009  -0.009 to -0.008  within
+   pt_in     shift  slow    +0.007 to +0.036  -0.035 to -0.006  within
+   pt_out    shift  slow    +0.028 to +0.036  -0.035 to -0.027  within
+   north     shift  slow    +0.007 to +0.009  -0.008 to -0.007  within
+   reset     shift  slow    +1.234 to +1.237  -0.010 to -0.008  within bound
+   sum       shift  slow    +0.031 to +0.032  -0.028 to -0.026  within
+   scan_in   shift  slow    +0.007 to +0.009  -0.008 to -0.007  within
    scan_en   shift  slow    \-                \-                no path
-   scan_out  shift  slow    +0.035 to +0.036  -0.031 to -0.030  within
-   adc       shift  fast    +0.002 to +0.004  -0.004 to -0.003  within
+   scan_out  shift  slow    +0.033 to +0.036  -0.032 to -0.030  within
+   adc       shift  fast    +0.003 to +0.004  -0.004 to -0.002  within
    tx        shift  fast    \-                \-                model only
-   pt_in     shift  fast    +0.003 to +0.013  -0.012 to -0.004  within
-   pt_out    shift  fast    +0.007 to +0.013  -0.012 to -0.007  within
+   pt_in     shift  fast    +0.003 to +0.013  -0.013 to -0.003  within
+   pt_out    shift  fast    +0.007 to +0.013  -0.013 to -0.007  within
    north     shift  fast    +0.003 to +0.004  -0.004 to -0.003  within
-   reset     shift  fast    +0.525 to +0.526  -0.004 to -0.003  within
-   sum       shift  fast    +0.008 to +0.011  -0.010 to -0.007  within
+   reset     shift  fast    +0.522 to +0.524  -0.005 to -0.003  within bound
+   sum       shift  fast    +0.008 to +0.010  -0.010 to -0.007  within
    scan_in   shift  fast    +0.003 to +0.004  -0.005 to -0.003  within
    scan_en   shift  fast    \-                \-                no path
-   scan_out  shift  fast    +0.009 to +0.013  -0.012 to -0.009  within
-   ========  =====  ======  ================  ================  ==========
+   scan_out  shift  fast    +0.009 to +0.013  -0.012 to -0.008  within
+   ========  =====  ======  ================  ================  ============
 
 .. end generated model comparison
 

@@ -72,7 +72,8 @@ def block(run):
              f"The table below comes from ``make flat-timing`` of run {run} and was written",
              "by ``flow/handoff/model_table.py``. Each figure is the model's slack minus",
              "the flat slack, over the four tiles, in ns. A negative figure is pessimistic.",
-             "'within bound' marks a case held to a bound of its own (specification, section 11.3).",
+             "'within bound' marks a case held to a bound of its own (the Vryheid-MBF",
+             "specification, section 11.3).",
              "",
              ".. table:: Tile models against flat timing",
              ""]

@@ -47,6 +47,7 @@ changed before they were committed.
    R29   vryheid_mbf   f860fa1  ECO           +0.508    \-       +0.478    0         \-     first wiring, read via island 9
    R30   vryheid_mbf   ac038f2  ECO sign-off  +1.889    \-       +0.404    0         \-     11 spares, frozen PASS
    R31   both          6e96bca  release       +1.309    0.000    +0.041    0         0      all 12 parts pass; --release PASS
+   R32   both          c73b401  flat timing   +1.309    0.000    +0.041    0         0      R31's GDS; reset bounds pass
    ====  ============  =======  ============  ========  =======  ========  ========  =====  ===========================
 
 Records of the runs are in ``r01_tile_synthesis.rst``,
@@ -60,9 +61,11 @@ Records of the runs are in ``r01_tile_synthesis.rst``,
 ``r20_r23_release_1_1.rst`` (R20 to R23) and ``r24_r26_release_1_1.rst``
 (R24 to R26) and ``r27_release_1_1.rst`` (R27) and
 ``r28_r30_group_done.rst`` (R28 to R30) and ``r31_release_1_2.rst``
-(R31). For R29 and R30 the WNS and hold columns are those of the new paths
-of the change on the flow's extraction. For R31 the WNS is the tile's and
-the hold the changed top's, both from sign-off. For R15 to R18 the hold
+(R31) and ``r32_reset_bounds.rst`` (R32). For R29 and R30 the WNS and hold
+columns are those of the new paths of the change on the flow's extraction.
+For R31 and R32 the WNS is the tile's
+and the hold the changed top's, both from sign-off; R32's layout parts ran
+at 1a7a94e and b9a4877, on the same inputs. For R15 to R18 the hold
 column is the top's worst, at the fast corner. R18 and R19 ran on
 experimental commits that were not merged; their record describes the
 changes. From R5 on, timing is

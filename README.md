@@ -27,6 +27,19 @@ routed top, and passed all twelve parts, the changed top's `frozen` check
 included. `signoff run --release` then passed at both levels on that build.
 The record is `runs/r31_release_1_2.rst`.
 
+Since release 1.2, neither the design nor its layout has changed:
+
+- `make flat-timing` holds the reset group's setup, the one case outside
+  the tolerance of the tile models against flat timing, to a bound of its
+  own per mode and corner (specification, section 11.3). Run R32 rebuilt
+  release 1.2's layout, with every GDS checksum equal to R31's, and passed
+  it at commit c73b401 (record `runs/r32_reset_bounds.rst`).
+- The specification (sections 2, 3.3, 4.2, 4.5, 6.1) and the interface
+  notes (sections 4 to 6) state the `pclk` range, the clocks during reset,
+  the cycles from which a trigger or strobe is seen, repeated strobe
+  errors, a swap pending across idle time, the APB completion bound and
+  what `MASK` leaves out.
+
 What changed after release 1.1, with the records of its design in
 `runs/r28_r30_group_done.rst`:
 
@@ -117,7 +130,8 @@ islands. R31's picture is the same file as R30's.
 The RTL is frozen at commit 8d0db63, and the one RTL change since then is
 the `GROUP_DONE` patch. The table below gives each target against its
 measured result in release 1.2 (see `runs/runs.rst`). Every figure of R31
-comes from commit 6e96bca.
+comes from commit 6e96bca, and the one figure of R32, a rebuild of the same
+layout, from commit c73b401.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -138,7 +152,7 @@ comes from commit 6e96bca.
 | hold, flat, slow and fast corners | no negative slack | +0.145 ns and +0.041 ns | R31 |
 | scan shift at 25 MHz, flat, setup and hold | no negative slack | +16.386 ns, +0.041 ns (fast) | R31 |
 | tile port budgets, four contexts | every group within budget | every group within; station commands 0.478 ns against 0.6 ns at worst | R31 |
-| tile models against flat timing | within the stated tolerance | every group within, both modes, both corners | R31 |
+| tile models against flat timing | within the stated tolerance; the reset group's setup within its own bound | every group within; reset setup -3.379 ns (bound 3.50) in `func` and +1.237 ns (bound 1.40) in `shift`, slow corner | R32 |
 | setup, tile alone, slow corner | no negative slack | +1.309 ns | R31 |
 | hold, tile alone, fast | no negative slack | +0.077 ns | R31 |
 | setup, top with tile models, slow | no negative slack | +1.499 ns | R31 |

@@ -26,13 +26,16 @@ Makefile comment, the tile's testbench with its bank model
    eco-signoff     pass    3381 s  SIGNOFF PASS      (drc 3,374 s)
    flat-timing     pass    1070 s                    parasitics of a run of its own, at b9a4877
    flat-timing     pass    1243 s                    the same, at c73b401
+   flat-timing     pass    1375 s                    part-flat-timing, sign-off part's folder, at fc7a1b2
 
 Flat timing read the changed top's netlist and parasitics from ``signoff run
 signoff/vryheid_mbf_eco.toml --only parasitics --out
 build/signoff/eco_timing`` (34 s, 4 threads), so that it could start beside
 the full sign-off part. That run's netlist equals the sign-off part's, and
 its three SPEF files differ from the sign-off part's only in the ``*DATE``
-line. The two flat timing runs wrote the same reports, byte for byte.
+line. Once the sign-off part had passed, ``make part-flat-timing``, as
+``make signoff`` runs it, read that part's folder. All three flat timing
+runs wrote the same reports, byte for byte.
 
 The other parts of ``make signoff`` (four-state, scan shift, own checks,
 power groups, hand-off) were not run: nothing they read changed.
